@@ -123,6 +123,7 @@ $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export SIGNAL_LAYERS = M2-M
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export CLOCK_LAYERS = M4-M7
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export TOP_SIGNAL_LAYER = M7
 
+$(TOP_BUILD)/5_1_grt.odb: export OPEN_BLOCKS = dispatcher_slice
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/global_route.tcl $(TOP_SDC_FILES)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call TOP_STAGE,5_1_grt,global_route.tcl)

@@ -18,7 +18,24 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-$::env(TOP_SIGNAL_LAYER) 0.25
 
 pin_access
+
+# Hardened partitions
+# This global router gives an instance of a BLOCK master no capacity on any layer over its outline, even
+# on layers its abstract leaves free, so nets could not cross a slice on M7 (61,965 of overflow in T3).
+# The partitions named in OPEN_BLOCKS are typed CORE for the route alone, after pin access, so that their
+# obstructions count layer by layer, and they are typed BLOCK again before any placement or saving.
+set open_blocks {}
+if {[info exists ::env(OPEN_BLOCKS)]} {
+  foreach name $::env(OPEN_BLOCKS) {
+    set master [[ord::get_db] findMaster $name]
+    $master setType CORE
+    lappend open_blocks $master
+  }
+}
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+foreach master $open_blocks {
+  $master setType BLOCK
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
