@@ -134,7 +134,7 @@ Top ports
      - out
      - 16
      - clk
-     - The block takes a return (registered, three-entry skid behind it)
+     - The block takes a return (registered, with a port register and a four-entry FIFO behind it)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1
@@ -515,10 +515,11 @@ port's arrival order even when they go to different engines.
 Engine returns
 --------------
 
-``eng_ret`` is valid/ready with a registered ready backed by a three-entry skid
-per engine. An engine may return its words in any order, and returns from
-different engines are independent. A return accepted in cycle c reaches its
-slice in c+3 when no other return for that slice is ahead of it. External
+``eng_ret`` is valid/ready with a registered ready. Each engine's return is
+registered at the port and then held in a four-entry FIFO. An engine may
+return its words in any order, and returns from different engines are
+independent. A return accepted in cycle c reaches its slice in c+4 when no
+other return for that slice is ahead of it. External
 delay budget 555 ps.
 
 Packet-buffer egress
@@ -731,7 +732,7 @@ Where requests meet
        skid and compete again next cycle. Which slice wins is free for the
        testbench, but each slice's words stay in its order.
    * - Two returns for one slice in one cycle
-     - The slice's arbiter takes one, the other waits in its engine's skid.
+     - The slice's arbiter takes one, the other waits in its engine's FIFO.
        The order is free.
    * - A return and a release at one entry
      - A normal release needs the return to have been applied, so a second

@@ -552,21 +552,29 @@ engines that are lightest after all earlier promotions.
 Return crossbar
 ---------------
 
-Each engine's return goes into a three-entry skid with a registered
+Each engine's return is registered at its port, in the north strip beside
+the engine's pins, and then goes into a four-entry FIFO with a registered
 ``eng_ret_ready``, which stores the target slice one-hot from the tag's slice
 field. Each slice has a round-robin arbiter over the sixteen entries offered
 to it and takes one return a cycle. As in the dispatch crossbar the choice is
-registered, the chosen entry leaves its skid one cycle later and is
-registered onto ``ret_valid`` and ``ret_data`` then, and meanwhile the skid
+registered, the chosen entry leaves its FIFO one cycle later and is
+registered onto ``ret_valid`` and ``ret_data`` then, and meanwhile the FIFO
 offers its next entry. An engine can still return one word a cycle, and a
-return reaches its slice's ``ret_valid`` three cycles after it was accepted
+return reaches its slice's ``ret_valid`` four cycles after it was accepted
 at ``eng_ret``. Returns of one engine keep their order.
 
-Three entries are what one return a cycle needs with the pop a cycle behind
-the choice. An entry accepted in cycle c is offered in c+1 and leaves at the
-end of c+2, so two entries are held in steady flow. The ready is computed
-without the pop of the next cycle, which is not known at the skid, so it
-must leave room for one more return, and that is the third entry.
+The port register was added after run T3, whose worst placed path ran from
+``eng_ret_valid`` at the north edge to the FIFO's load logic in the spine
+(-103.6 ps at SS). With the register, the port's only load is a flop, and
+the FIFO's decode gets a whole cycle. An entry loaded at the end of cycle c
+is offered in c+1 and leaves at the end of c+2, so two entries are held in
+steady flow. The ready is computed without the pop of the next cycle, which
+is not known at the FIFO, and it must leave room for the word in the port
+register as well. Whether that word exists depends on the port's valid in
+the same cycle, so the ready assumes one whenever it was high itself, which
+keeps the port out of the ready's logic. That makes four entries: two in
+flow, one for the word in the port register and one for the word that the
+ready admits.
 
 Registers and the APB crossing
 ------------------------------

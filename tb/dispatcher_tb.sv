@@ -1236,17 +1236,32 @@ module dispatcher_tb;
     check_status(1);
   endtask
 
-  // All sixteen engines return to one slice at once. Once their skids are full the
-  // slice's arbiter takes one return a cycle in strict rotation, so every run of
-  // sixteen returns taken at the ports holds each engine once.
+  // All sixteen engines return to one slice at once. Each engine takes four returns
+  // in a burst, and from then on a port takes a return only after its FIFO has lost
+  // one to the slice, whose arbiter takes one a cycle in strict rotation. So the
+  // burst holds every engine four times and every later run of sixteen returns taken
+  // at the ports holds each engine once.
   task automatic check_return_rotation();
+    int per_engine;
+    int fill;
+    int limit;
     int engines [$];
+    int filled [ENGINES];
     int waited;
     int start;
 
+    // The ready keeps a FIFO entry for the word in the port register, so no engine
+    // has more than four returns accepted before its first return leaves the FIFO.
+    per_engine = 9;
+    fill = 4;
+
+    // After the burst each return waits for one pop, and the slice pops one a cycle.
+    // The extra 24 cycles cover the burst and the four cycles to the first pop.
+    limit = (per_engine - fill) * ENGINES + 24;
+
     write_reg(REG_AGE_LIMIT, AGE_LIMIT_RESET);
     for (int e = 0; e < engine_count; e++) u_engines.hold(e, 1);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < per_engine; i++) begin
       for (int e = 0; e < engine_count; e++) void'(offer(0, flow_hash_for(0, 5000 + e, 4'(e)), 64, i));
     end
     waited = 0;
@@ -1254,7 +1269,7 @@ module dispatcher_tb;
       int held;
       held = 0;
       for (int e = 0; e < engine_count; e++) held += u_engines.held_count(e);
-      if (held == 6 * ENGINES) break;
+      if (held == per_engine * ENGINES) break;
       @(posedge clk);
       waited++;
     end
@@ -1262,16 +1277,31 @@ module dispatcher_tb;
       u_engines.hold(e, 0);
       u_engines.release_held(e, 0);
     end
+
     start = tb_cycle;
-    while (engines.size() < 6 * ENGINES && int'(tb_cycle) < start + 400) begin
+    while (engines.size() < per_engine * ENGINES && int'(tb_cycle) < start + 400) begin
       @(posedge clk);
       for (int e = 0; e < engine_count; e++) if (eng_ret_valid[e] && eng_ret_ready[e]) engines.push_back(e);
     end
-    if (engines.size() < 6 * ENGINES || int'(tb_cycle) > start + 6 * ENGINES + 40) begin
-      tb_error($sformatf("return rotation: %0d of %0d returns taken in %0d cycles", engines.size(), 6 * ENGINES,
-                         tb_cycle - start));
+    $display("return rotation: %0d of %0d returns taken in %0d cycles (limit %0d)", engines.size(),
+             per_engine * ENGINES, tb_cycle - start, limit);
+    if (engines.size() < per_engine * ENGINES || int'(tb_cycle) > start + limit) begin
+      tb_error($sformatf("return rotation: %0d of %0d returns taken in %0d cycles, limit %0d", engines.size(),
+                         per_engine * ENGINES, tb_cycle - start, limit));
     end else begin
-      for (int i = 48; i + 16 <= 5 * ENGINES; i++) begin
+      // burst
+      for (int e = 0; e < ENGINES; e++) filled[e] = 0;
+      for (int i = 0; i < fill * ENGINES; i++) filled[engines[i]]++;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (filled[e] != fill) begin
+          tb_error($sformatf("return rotation: engine %0d has %0d of the first %0d returns taken, expected %0d", e,
+                             filled[e], fill * ENGINES, fill));
+          break;
+        end
+      end
+
+      // rotation
+      for (int i = fill * ENGINES; i + 16 <= per_engine * ENGINES; i++) begin
         logic [15:0] seen;
         seen = '0;
         for (int j = i; j < i + 16; j++) seen[engines[j]] = 1'b1;

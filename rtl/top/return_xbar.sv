@@ -1,11 +1,12 @@
 // Return crossbar from the sixteen engines to the eight slices
 //
-// Each engine return lands in a three-entry FIFO that stores the target slice
-// one-hot beside the return. Every slice runs a round-robin arbiter over the
-// entries offered to it and registers its grant, and the granted entry leaves
-// its FIFO one cycle later, when its return is loaded into the slice's output
-// register. While that pop is pending the FIFO offers its second entry, so an
-// engine can still return one word a cycle and no entry is granted twice.
+// Each engine return is registered at its port and then lands in a four-entry
+// FIFO that stores the target slice one-hot beside the return. Every slice runs
+// a round-robin arbiter over the entries offered to it and registers its grant,
+// and the granted entry leaves its FIFO one cycle later, when its return is
+// loaded into the slice's output register. While that pop is pending the FIFO
+// offers its second entry, so an engine can still return one word a cycle and
+// no entry is granted twice.
 module return_xbar
   import dispatcher_pkg::*;
 (
@@ -21,7 +22,7 @@ module return_xbar
 );
 
   localparam int SLICE_W = $clog2(PORTS);
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   logic [ENGINES-1:0][PORTS-1:0] offer_target;
   logic [ENGINES-1:0][RET_W-1:0] head_return;
@@ -40,6 +41,8 @@ module return_xbar
     logic [DEPTH-1:0][PORTS-1:0]     target_q;
     logic [DEPTH-1:0][RET_W-1:0]     return_q;
     logic                            ready_q;
+    logic                            port_valid_q;
+    logic [RET_W-1:0]                port_data_q;
 
     logic                            push;
     logic                            pop;
@@ -49,9 +52,22 @@ module return_xbar
     logic [DEPTH-1:0]                valid_next;
     logic [DEPTH-1:0][PORTS-1:0]     target_next;
 
-    assign push = eng_ret_valid[e] & ready_q;
+    // port register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_valid_q <= 1'b0;
+      end else begin
+        port_valid_q <= eng_ret_valid[e] & ready_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      port_data_q <= eng_ret_data[e];
+    end
+
+    assign push = port_valid_q;
     assign pop = pop_pending_q[e];
-    assign push_target = PORTS'(1) << eng_ret_data[e][R_SLICE_LSB +: SLICE_W];
+    assign push_target = PORTS'(1) << port_data_q[R_SLICE_LSB +: SLICE_W];
 
     // shift on a pop, then fill the first free entry
     always_comb begin
@@ -77,6 +93,9 @@ module return_xbar
     end
 
     // The target of an empty entry is zero, so it doubles as the request.
+    // The ready leaves room for the word in the port register as well, and it
+    // counts one there whenever the ready was high, so that no port input
+    // reaches the ready flop.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= '0;
@@ -85,20 +104,20 @@ module return_xbar
       end else begin
         valid_q <= valid_next;
         target_q <= target_next;
-        ready_q <= ~valid_next[DEPTH-1];
+        ready_q <= ready_q ? ~valid_next[DEPTH-2] : ~valid_next[DEPTH-1];
       end
     end
 
     always_ff @(posedge clk) begin
       for (int k = 0; k < DEPTH - 1; k++) begin
         if (load[k]) begin
-          return_q[k] <= eng_ret_data[e];
+          return_q[k] <= port_data_q;
         end else if (pop && valid_q[k + 1]) begin
           return_q[k] <= return_q[k + 1];
         end
       end
       if (load[DEPTH-1]) begin
-        return_q[DEPTH-1] <= eng_ret_data[e];
+        return_q[DEPTH-1] <= port_data_q;
       end
     end
 
