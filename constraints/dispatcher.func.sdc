@@ -9,3 +9,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/dispatcher.common.tcl
+
+# Scan ports
+# Scan runs only in the shift mode, and with scan_en held at zero here no scan input is captured and no
+# scan output carries data. Their paths are therefore left untimed in this mode, as the far slices' scan
+# inputs run 500 um from the west edge. This holds because every scan input reaches only the SI pin or the
+# slice scan input at the head of its chain and every scan output is driven only by the end of its chain,
+# which the floorplan rules check traces on each database.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

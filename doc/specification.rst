@@ -1052,6 +1052,18 @@ keeps all of their time.
 The slice constraint is the external delay plus the top's share, used as the
 slice's input and output delay on those pins.
 
+The test ports have a budget of half a period of their clock in both modes,
+and are timed in the shift mode only. In the functional mode ``scan_en`` is
+held at zero, so no scan input is captured and no scan output carries data,
+and the top's constraints leave the paths from ``scan_in`` and to
+``scan_out`` untimed there. Run T3 showed why this matters: the scan inputs of
+the far slices run about 500 um from the west edge, and timed at the core
+period they missed by up to 828 ps. The exception holds only while every scan
+input reaches nothing but the head of its chain and every scan output is
+driven by nothing but a chain end. The floorplan rules check traces that on
+each database it reads, and a damaged copy with a scan input wired to a
+functional flop fails it.
+
 Between slice and top
 ---------------------
 

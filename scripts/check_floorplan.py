@@ -84,7 +84,8 @@ def pin_boxes(bterm):
             yield box
 
 
-pin_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() for box in pin_boxes(bterm)}
+pin_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+              if bterm.getSigType() not in ("POWER", "GROUND") for box in pin_boxes(bterm)}
 check(all(layer_number(name) <= layer_number(TOP_LAYER[level]) for name in pin_layers),
       f"layers: signal pins on {sorted(pin_layers)}, at most {TOP_LAYER[level]}")
 
@@ -254,6 +255,48 @@ if any(flop.findITerm("SI").getNet() for flop in flops):
           + (f", first loose {loose[0]}" if loose else ""))
 else:
     check(False, "chains: no scan flop has its SI connected, so the database is not stitched")
+
+# Scan ports
+# The functional mode leaves the scan ports untimed, which holds only while a scan input reaches nothing
+# but the SI pin at the head of its chain (or a slice's scan input) and a scan output is driven by nothing
+# but the end of its chain.
+def port_loads(net, depth=0):
+    found = []
+    for iterm in sinks(net):
+        inst = iterm.getInst()
+        if is_buffer(inst) and depth < 8:
+            found += port_loads(inst.findITerm("Y").getNet(), depth + 1)
+        else:
+            found.append(iterm)
+    return found
+
+
+def port_driver(net, depth=0):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    if len(drivers) != 1:
+        return None
+    inst = drivers[0].getInst()
+    if is_buffer(inst) and depth < 8:
+        return port_driver(inst.findITerm("A").getNet(), depth + 1)
+    return drivers[0]
+
+
+stray = []
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if name.startswith("scan_in["):
+        loads = port_loads(bterm.getNet())
+        if not loads or any(not (iterm.getMTerm().getName() == "SI" or
+                                 (iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in[")))
+                            for iterm in loads):
+            stray.append(name)
+    elif name.startswith("scan_out["):
+        driver = port_driver(bterm.getNet())
+        if driver is None or not (driver.getMTerm().getName() == "QN" or
+                                  (driver.getInst().getMaster().isBlock() and driver.getMTerm().getName().startswith("scan_out["))):
+            stray.append(name)
+check(not stray, "scan ports: every scan input reaches only chain heads and every scan output is driven by a chain end"
+      + (f", first stray port {stray[0]}" if stray else ""))
 
 for text in passes:
     print(f"PASS  {text}")

@@ -1,5 +1,5 @@
 # Writes a copy of a stitched slice with one macro turned, one pin moved off its edge, one chain cut and
-# too many SLVT cells, for scripts/check_floorplan.py to reject
+# too many SLVT cells, and one scan input wired to a functional D pin, for scripts/check_floorplan.py to reject
 import sys
 
 import odb
@@ -27,6 +27,11 @@ for pin in bterm.getBPins():
 flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF") and inst.findITerm("SI").getNet())
 flop.findITerm("SI").disconnect()
 
+scan_net = block.findBTerm("scan_in[1]").getNet()
+victim = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF") and inst.findITerm("D").getNet())
+victim.findITerm("D").disconnect()
+victim.findITerm("D").connect(scan_net)
+
 cells = [inst for inst in block.getInsts() if inst.getMaster().getName().endswith(("_R", "_L"))]
 swapped = 0
 for inst in cells[: len(cells) // 2]:
@@ -37,4 +42,4 @@ for inst in cells[: len(cells) // 2]:
 
 odb.write_db(db, target)
 print(f"damaged copy written: {macro.getName()} turned, pb_in_ready moved to the north edge, "
-      f"{flop.getName()} taken off its chain, {swapped} cells made SLVT")
+      f"{flop.getName()} taken off its chain, {victim.getName()}/D on scan_in[1], {swapped} cells made SLVT")
