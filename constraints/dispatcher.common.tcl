@@ -75,12 +75,13 @@ port_budget $apb_outside $scan_delay {scan_in[36]} {scan_out[36]}
 
 # Resets
 # rst_n and presetn are asynchronous at the pins and feed the first stage of their reset synchronisers.
-# Each is tied to its own domain's clock only so that its paths start somewhere. They are bounded to one
-# core period, with clock latency left out, instead of timed against a clock edge, and they carry no hold
-# check, because the synchroniser absorbs any arrival time. With test_mode high the same bound covers
-# their paths through the synchroniser bypass.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+# Each is tied to its own domain's clock only so that its paths start somewhere, and without the mean
+# register arrival, which the bound below would otherwise count as part of the path (950 ps in run T4).
+# They are bounded to one core period, with clock latency left out, instead of timed against a clock
+# edge, and they carry no hold check, because the synchroniser absorbs any arrival time. With test_mode
+# high the same bound covers their paths through the synchroniser bypass.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -14,3 +14,6 @@ source constraints/dispatcher.common.tcl
 # period, so their setup is checked over nine core cycles. Hold stays at the launch edge.
 set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+# Into the pclk flops the crossing bound of one core period would hold them instead, and it counts the
+# mean register arrival of their input delay as path, so they get the same nine cycles there.
+set_max_delay [expr {9 * $core_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

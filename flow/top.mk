@@ -124,6 +124,10 @@ $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export CLOCK_LAYERS = M4-M7
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export TOP_SIGNAL_LAYER = M7
 
 $(TOP_BUILD)/5_1_grt.odb: export OPEN_BLOCKS = dispatcher_slice
+# The south row's pin rows keep about 80 of overflow however long the route runs (run T4), so the route
+# stops after 15 passes and the detailed router takes the rest.
+$(TOP_BUILD)/5_1_grt.odb: export ROUTE_PASSES = 15
+$(TOP_BUILD)/5_1_grt.odb: export ROUTE_KEEP_OVERFLOW = 1
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/global_route.tcl $(TOP_SDC_FILES)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call TOP_STAGE,5_1_grt,global_route.tcl)

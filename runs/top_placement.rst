@@ -118,3 +118,48 @@ port, is the next attempt.
 Not checked in this run at placement: the fast corner, and timing with the
 clock tree, which the next stages of the same run give.
 
+
+Run T4: engine returns registered at the port
+---------------------------------------------
+
+``T4`` placed the RTL with every engine return registered at its port ahead
+of a four-entry FIFO (the change that ``T3`` called for), with the same
+scripts and slice views as ``T3``. Synthesis gave 48,202 cells with the eight
+slices, 2,506 more than ``T3``, almost all of them the port registers and the
+fourth FIFO entry. The top's own 48,194 cells stay under the 51,000 that the
+size check allows (1.5 times the planned 34,000).
+
+The report now reads the ``func`` constraints with the scan ports untimed, as
+the specification's Ports section describes, so the scan inputs of the far
+slices no longer head it. The functional worst path is an engine credit:
+
+.. code-block:: text
+
+   eng_disp_credit[15] (in)                        641.3
+   three wire buffers (BUFx16f) over about 250 um  966.8
+   _73161_/Y (AND2x2)                             1058.5
+   u_engine_credit.credit_q[15]_reg/D              slack -6.3
+
+   worst slack max -6.3
+   tns max -6.5
+   worst slack min 48.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst functional path
+     - WNS (ps)
+     - TNS (ps)
+   * - T3
+     - engine return port to its FIFO's load logic
+     - -103.6
+     - not recorded with the scan ports untimed
+   * - T4
+     - engine credit port to its credit register
+     - -6.3
+     - -6.5
+
+The placement target of -56 ps is met at the top. The credit registers are
+the next port paths that the placer pulls into the spine, and they are the
+first to watch once the clock tree adds its skew.

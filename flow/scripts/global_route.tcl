@@ -32,7 +32,18 @@ if {[info exists ::env(OPEN_BLOCKS)]} {
     lappend open_blocks $master
   }
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# A level can stop the route after fewer passes and keep what overflow is left, for the detailed router
+# to resolve (ROUTE_PASSES, ROUTE_KEEP_OVERFLOW).
+set passes 100
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set passes $::env(ROUTE_PASSES)
+}
+set keep_overflow {}
+if {[info exists ::env(ROUTE_KEEP_OVERFLOW)]} {
+  set keep_overflow -allow_congestion
+}
+global_route -congestion_iterations $passes {*}$keep_overflow -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 foreach master $open_blocks {
   $master setType BLOCK
 }
