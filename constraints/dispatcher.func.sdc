@@ -16,5 +16,10 @@ source constraints/dispatcher.common.tcl
 # inputs run 500 um from the west edge. This holds because every scan input reaches only the SI pin or the
 # slice scan input at the head of its chain and every scan output is driven only by the end of its chain,
 # which the floorplan rules check traces on each database.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The synthesised netlist leaves the top's own chains unstitched, so the exceptions are made only once
+# the head of the top's first own chain (32) is connected.
+set chain_head [get_pins -quiet -of_objects [get_nets -quiet {scan_in[32]}]]
+if {[llength $chain_head] > 0} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}

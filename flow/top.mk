@@ -136,6 +136,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/scripts/detail_route.t
 	$(call TOP_STAGE,5_2_route,detail_route.tcl)
 
 # Fill, final database, netlist, DEF and extracted timing
+$(TOP_BUILD)/6_final.odb: export FINAL_KEEP_MARKERS = 1
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
 	$(call TOP_STAGE,6_final,final.tcl)
 

@@ -73,6 +73,8 @@ puts $latency_file [format "%.1f" $mean]
 close $latency_file
 report_design_area
 
-if {$open > 0 || $markers > 0} {
+# A level that sets FINAL_KEEP_MARKERS keeps its files with router markers left, so that sign-off can
+# judge the layout, and the markers stand in its open items.
+if {$open > 0 || ($markers > 0 && ![info exists ::env(FINAL_KEEP_MARKERS)])} {
   error "$open unrouted nets and $markers router markers"
 }

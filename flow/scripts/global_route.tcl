@@ -51,15 +51,34 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair with routed parasitics
-# Cells that repair adds or resizes are legalised and their nets routed again inside the incremental
-# session.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+# Repair
+# Cells that repair adds or resizes are legalised and their nets routed again inside an incremental
+# session, with routed parasitics. With overflow kept, though, the incremental route searches the
+# congested tiles again after every buffer that repair inserts (a stack sample of run T4 found it there
+# 25 minutes in), so such a level repairs with placement parasitics and is then routed again.
+proc repair {} {
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  detailed_placement
+}
+
+if {$keep_overflow eq ""} {
+  global_route -start_incremental
+  repair
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+} else {
+  estimate_parasitics -placement
+  repair
+  foreach master $open_blocks {
+    $master setType CORE
+  }
+  global_route -congestion_iterations $passes -allow_congestion \
+    -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
+  foreach master $open_blocks {
+    $master setType BLOCK
+  }
+}
 
 check_placement -verbose
 estimate_parasitics -global_routing
