@@ -140,7 +140,34 @@ detailed routing, and the table says so.
      - 71,760 (61,965 on M7)
      - not routed
      - 23 extra passes did not clear it
+   * - T4
+     - top
+     - detailed placement, returns registered at the port
+     - -6.3 (func)
+     - -6.5 (func)
+     - +48.8
+     - not routed
+     - not routed
+     - 48,202 cells at synthesis, spine 13.6% full
+   * - T4
+     - top
+     - clock tree, repair
+     - -369.1 (func, clock-gate enable), -241.9 (func, port)
+     - -66,716 (func)
+     - +5.5
+     - not routed
+     - not routed
+     - insertion 931 ps, top registers 587 to 1,031 ps
+   * - T4
+     - top
+     - global route, repair
+     - -358.2 (flow constraints)
+     - -22,033 (flow constraints)
+     - -24.8
+     - 79 (1 on M7)
+     - not detailed-routed
+     - 110,998 um2 of placed area, 58%
 
-Records: *Top synthesis and placement* (T1 to T3), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
+Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8),
-*Sign-off runs* (S8), *Top clock tree* (T3) and *Top global route* (T3).
+*Sign-off runs* (S8), *Top clock tree* (T3, T4) and *Top global route* (T3, T4).

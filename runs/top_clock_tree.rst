@@ -61,3 +61,44 @@ the ``func`` mode they keep the port budget of a functional output.
 What follows from this run: the top's tree must reach its far registers with
 less spread (a tree per spine column, fed from the trunk's end), and the trunk
 and the slice tree must both shorten before the 595 ps limit can hold.
+
+Run T4
+------
+
+``T4`` built the tree with the same script on its own placement (engine
+returns registered at the port). The register branch took five delay buffers
+and landed on the slices' register arrival:
+
+.. code-block:: text
+
+   Clock: slice registers at 932.5 ps (pins 622.6), top registers at 798.7 ps before the delay
+   Clock: 5 delay buffers, top registers at 930.8 ps against 932.5 ps
+
+Timed afterwards in the ``func`` mode at SS with placement wires, the top's
+register clock pins spread from 587 ps to 1,031 ps (5% at 879 ps, median
+910 ps, 95% at 998 ps). The worst functional paths are clock-gate enables:
+
+.. code-block:: text
+
+   u_dispatch_xbar.pop_pending_q[6]_reg/CLK   clock at 964.1
+   OR4, OR5 and two wire buffers over the spine
+   _82908_/Y (AO21x1)  46.2 fF, 532 ps slew     1936.2
+   _83150__copy140/ENA                         2121.0
+   clock at the gate's CLK 737.9, setup 129.2  slack -369.1
+
+   eng_disp_data[113] (output)                 slack -241.9
+
+The gate's own clock arrives 226 ps before the register that launches its
+enable, because every gated register sits behind the gate and its small
+tree, and the gate's setup at SS is 129 ps. The AO21x1 that drives four
+copies of one gate has not been resized yet, because this stage repairs
+setup and hold but not slew; the route stage's ``repair_design`` runs first
+there.
+
+The same report showed the asynchronous reset bounded wrongly: ``rst_n``
+carried the mean register arrival (950 ps) as its input delay, and the
+one-period bound with clock latency left out then counted it as path
+(-125.5 ps). The resets now take a plain input delay of zero on their clock,
+and in the flow constraints the test ports get nine core cycles into the
+``pclk`` flops too, where the crossing bound had held them to one period.
+The repair of this stage ran with the earlier constraints.

@@ -29,3 +29,116 @@ not been found yet, and no fix was made. It is the first thing to look at
 before the top's next route.
 
 Not reached in this run: detailed routing, GDS and the top's sign-off run.
+
+Cause of the zero capacity
+--------------------------
+
+Test routes of ``T3``'s database with all but three signal nets removed
+showed the capacity of each global routing tile on M7. Over every slice it
+was fully taken before a single net was routed, over both rows, and the
+variants showed what took it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change for the test route
+     - M7 over a slice
+     - M7 resources (original)
+   * - none
+     - blocked
+     - 2,277,282
+   * - slice abstract's M6 obstructions removed
+     - blocked
+     - 2,277,282
+   * - all of the abstract's obstructions removed
+     - blocked
+     - 2,277,282
+   * - the abstract's supply or signal pins removed
+     - blocked
+     - 2,277,282
+   * - the top's M7 straps removed
+     - blocked
+     - 2,497,675
+   * - the slices deleted
+     - free
+     - 4,667,852
+   * - the slice master typed CORE instead of BLOCK
+     - free
+     - 4,667,852
+
+So this release of the global router gives an instance of a BLOCK master no
+capacity on any layer over its outline, whatever its abstract leaves free.
+The fix types the slice CORE for the global route alone, after pin access,
+and BLOCK again before anything is placed or saved (``OPEN_BLOCKS`` in
+``flow/top.mk``). Pin access and the detailed router see the slice as a
+block, with its obstructions on M1 to M6 only, and the top's own routing
+blockages keep the spine's layers off the slices as before.
+
+A route of ``T3``'s database with the fix and without timing constraints
+ended with no overflow after five extra passes (3 minutes). With the
+constraints read, which give the clock nets their layers and spacing, about
+80 of overflow stayed in the last tile row of the south slices, where their
+input pins stand on M5 every 0.192 um along the pin edge:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage   Overflow
+   M3      2422416    603116   24.90%   6
+   M5      2326947    344959   14.82%  47
+   M6      1499019    238161   15.89%  23
+   Total  13481973   2594212   19.24%  78     (T4's database, 15 extra passes)
+
+A shifted tile grid, and smaller track reserves on every layer (M2 0.3, M3
+0.2, M4 to M7 0.1, and lower still), left the same overflow after 11 to 15
+passes, and the run with 100 passes in the flow (``T3``) was stopped after 39
+of them. The north row, whose pins face the spine from the other side, shows
+none. The cause in the south row is not found. The top's route now stops
+after 15 passes and keeps this overflow for the detailed router, whose
+result follows.
+
+Run T4: global route and repair
+-------------------------------
+
+``T4`` took the route with the slice typed CORE, 15 passes and the overflow
+kept (12 threads). The first route left 78 of overflow, all in the south pin
+rows. The repair inside an incremental route then did not finish. A stack
+sample 25 minutes in showed the router looking for congested nets again after
+every buffer that ``repair_design`` inserted:
+
+.. code-block:: text
+
+   #0 grt::FastRouteCore::findNetsNearPosition(...)
+   #1 grt::FastRouteCore::getCongestionNets(...)
+   #2 grt::GlobalRouter::updateDirtyRoutes(bool)
+   #3 est::EstimateParasitics::ensureWireParasitic(...)
+   #4 rsz::Resizer::resizeToTargetSlew(...)
+
+The stage now repairs with placement parasitics when it keeps overflow, and
+routes again afterwards. That took 20 minutes for the whole stage:
+
+.. code-block:: text
+
+   repair_design        212 slew and 3 capacitance violations found
+   repair_timing        1,852 resized, 64 inserted; 68 endpoints left, u_slice7/scan_in[0] worst
+   hold                 22 endpoints, 14 resized, +8.3 ps with placement wires
+   route after repair   79 of overflow (M5 47, M6 23, M3 6)
+   worst slack max -358.2   (flow constraints, routed estimates; test ports timed at the core period)
+   worst slack min -24.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow after global route
+     - On M7
+   * - T3
+     - 71,760 (stopped after 23 passes)
+     - 61,965
+   * - T4
+     - 79 (after repair, 15 passes)
+     - 1
+
+Hold reads -24.8 ps with the routed estimates after a repair that reached
++8.3 ps with placement wires, and the remaining setup misses are mostly the
+test ports, which the flow's constraints time at the core period. The
+detailed route of ``T4`` is not part of this record.

@@ -12,38 +12,43 @@ return crossbars, the engine credit and load counters and the APB registers.
 
 ![Placed top](doc/images/dispatcher_placed.png)
 
-The picture is the placement density of the top after run T3 (drawn by
-`flow/scripts/top_image.tcl`, reduced to 800 pixels): eight slices in two rows
-of four with their pin edges facing the spine, and the crossbars, credit
-counters and register file placed in the spine between them.
+The picture is the placement density of the top after run T4 (drawn by
+`flow/scripts/top_image.tcl` at 800 pixels): eight slices in two rows of four
+with their pin edges facing the spine, the crossbars, credit counters and
+register file in the spine between them, and the band of engine return port
+registers under the north row.
 
 **The design is not signed off.** The slice is routed, has a GDS and a whole
 sign-off run (run S8, SIGNOFF OPEN), whose four misses are listed in
-`signoff/pending`. The top is placed and has its clock tree (run T3), and
-its global route stopped with overflow, so the top's routing, GDS and sign-off
-run and the flat checks across both levels are open.
+`signoff/pending`. The top is placed within its placement target, has its
+clock tree and is globally routed (run T4). Its detailed route, GDS and
+sign-off run and the flat checks across both levels are not in this
+revision, and stand in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit `748a07a`: later RTL changes need a reason from a
-report, a review or a failing test. Figures come from the runs named in the
+report, a review or a failing test. One has followed, at `e83a84f`: the
+engine returns are registered at their ports, for the worst placed path of
+run T3. Figures come from the runs named in the
 last column, whose records are in `runs/`. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +7.6 ps setup at SS, -0.2 ps hold at FF (one shift path), routed and extracted | S8 |
-| Core clock, top | 900 MHz (1.111 ns) | -103.6 ps on functional paths after placement with the pipelined crossbars (target -56 ps missed), -414.9 ps on unbuffered scan inputs; was -192.7 ps | T3, T2 |
-| Throughput per port | at least 600 M descriptors/s | 707.6 M/s on the slowest port | bench `workload` |
+| Core clock, top | 900 MHz (1.111 ns) | -6.3 ps on functional paths after placement (target -56 ps met; -103.6 ps in T3, -192.7 ps in T2); after the clock tree -369.1 ps on a clock-gate enable and -241.9 ps on an engine output, with placement wires | T4 |
+| Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.1% routed with the tree and repair | S4, S8 |
 | Channels between slices | at most 12 um | 12 um | T2 |
 | SLVT share | at most 35% of cells | slice 13.7% routed | S8 |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
-| Top size | about 17,000 cells (plan) | 45,688 own cells at synthesis after the crossbar pipelining | T3 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | slice alone: 328 ps and 122 ps at SS, 193 ps and 73 ps at FF; top's registers at 938 ps at SS (estimated wires); flat not measured | S8, T3 |
+| Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | slice alone: 328 ps and 122 ps at SS, 193 ps and 73 ps at FF; top's registers at 931 ps mean, 587 to 1,031 ps, at SS (estimated wires); flat not measured | S8, T4 |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.70% (4.9 mV) of its 1%, top not measured | S8 |
-| DRC | no class of error beyond a stock block's | slice: no error beyond the deck's stock markers, no router marker; top not routed | S8 |
+| DRC | no class of error beyond a stock block's | slice: no error beyond the deck's stock markers, no router marker; top not detailed-routed | S8 |
+| Top global route | no overflow before detailed routing | 79 left in the south slices' pin rows (none over the slices after the M7 fix) | T4 |
 
 ## Using the repository
 
@@ -98,18 +103,22 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-- The top misses its placement target (-103.6 ps against -56 ps) on the
-  routes from the north-edge engine ports into the return FIFOs. The next RTL
-  change is to register the returns at the port.
-- The top's routing, GDS and sign-off run. The scripts exist
-  (`make final-top`), but run T3 stopped in global routing with overflow on
-  M7 in tiles of no capacity over the north slice row (`runs/top_routing.rst`),
-  whose cause is not found yet. Its clock tree balances the top's registers to the slices'
-  register arrival (938 ps against 933 ps at SS), which puts the whole block
-  far over the 595 ps insertion limit, and after repair the worst functional
-  slack is -310.5 ps (run T3, `runs/top_clock_tree.rst`).
-- Flat timing, flat insertion and skew, and the scan shift of the top need the
-  routed top. The slice alone misses the skew limit (122.3 ps at SS).
+- The top's detailed route, GDS and sign-off run. Run T4 is globally routed
+  with 79 of overflow left in the last tile row of the south slices, where
+  their input pins stand on M5 every 0.192 um; the cause is not found, and
+  the route now leaves that overflow to the detailed router
+  (`runs/top_routing.rst`). The zero capacity over the slices on M7 that
+  stopped run T3 is explained and fixed there.
+- Top timing after the clock tree (T4, placement wires): clock-gate enables
+  miss by up to 369 ps, because a gate's clock arrives about 226 ps before the
+  registers that launch its enable, and engine outputs by up to 242 ps. The
+  top's registers spread from 587 to 1,031 ps. The tree needs the gated
+  branches balanced against the free ones and a tree per spine column.
+- Insertion: every register of the block sits near 930 ps against the 595 ps
+  limit (the top reaches the slice pins at 623 ps and the slice's own tree
+  adds 310 ps). Flat timing, flat insertion and skew, and the scan shift of
+  the top need the routed top. The slice alone misses the skew limit (122.3
+  ps at SS).
 - The slice's four sign-off misses (`signoff/pending`): one 0.2 ps hold miss
   and the scan enable tree's slew, both from repair sized with placement
   wires; the port-register skew of one clock-gate copy; and 30 untapped n-well
