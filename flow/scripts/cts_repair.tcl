@@ -16,6 +16,61 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Early gated branches
+# The tree builder balances a clock gate's branch only coarsely against the free ones. A gate whose
+# registers are clocked more than 40 ps ahead of the mean register arrival gets delay buffers at its
+# output until it is within 25 ps. In run S8 the epoch-valid flags of one sketch row sat on such a gate
+# copy, 84 ps early at SS, and they take port inputs, so they broke the port skew limit.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend sinks {*}[clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } elseif {[get_property $pin name] eq "CLK"} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set registers {}
+set gates {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend gates $cell
+  } else {
+    lappend registers $pin
+  }
+}
+set register_mean [mean_arrival $registers]
+set delay_count 0
+foreach gate $gates {
+  set gate_clock [get_pins -of_objects $gate -filter "name == GCLK"]
+  set sinks [clock_sinks [get_nets -of_objects $gate_clock]]
+  if {$sinks eq "" || $register_mean - [mean_arrival $sinks] <= 40} {
+    continue
+  }
+  while {$register_mean - [mean_arrival $sinks] > 25} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $gate_clock] \
+      -buffer_name clock_gate_delay_$delay_count -net_name clock_gate_delay
+    incr delay_count
+  }
+  puts [format "Clock: gate %s, %d registers, %.1f ps before the mean of %.1f ps" [get_full_name $gate] \
+    [llength $sinks] [expr {$register_mean - [mean_arrival $sinks]}] $register_mean]
+}
+puts "Clock: $delay_count delay buffers behind early clock gates"
+
 # Setup, then hold
 # Hold is repaired against a margin of 10 ps over the 8 ps uncertainty, because the flat top analysis
 # has read hold inside a block some picoseconds worse than the block alone.

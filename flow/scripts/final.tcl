@@ -4,17 +4,25 @@ set corners {slow fast}
 source flow/scripts/load.tcl
 read_db $build/5_2_route.odb
 restrict_cells
+set block [ord::get_db_block]
 
 # Fill
 # Decap first, then plain fill, in the gaps that placement left. Fill has no signal pins, so the routing
-# stays as it is.
+# stays as it is. The partial blockages that kept room beside the sketch adders go first, because fill
+# leaves them empty and the n-well between a channel row's two end taps would be cut there (run S8).
+# Full blockages, such as the plain channels between slices, stay.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 # Every signal net routed, no router marker left
 set open 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {[$net getSigType] ni {POWER GROUND} && $terms > 1 && [$net getWire] eq "NULL"} {
     incr open

@@ -56,10 +56,12 @@ report_worst_slack -min -digits 1
 # session, with routed parasitics. With overflow kept, though, the incremental route searches the
 # congested tiles again after every buffer that repair inserts (a stack sample of run T4 found it there
 # 25 minutes in), so such a level repairs with placement parasitics and is then routed again.
+# Slew and hold get margins, because the detailed route made both worse than this route's estimate in
+# run S8 (scan enable slew 416 ps against 320, and a 0.2 ps hold miss at FF).
 proc repair {} {
-  repair_design
+  repair_design -slew_margin 25
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
   detailed_placement
 }
 
