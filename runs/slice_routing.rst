@@ -74,12 +74,60 @@ enable tree also breaks the 320 ps slew limit at 60 scan-enable pins (up to
 
 An ECO stage that repaired these on the routed database with extracted
 parasitics, then destroyed the wires of the 37 nets it touched and ran the
-detailed router again, was tried and stopped. With the global route's guides
-no longer in the database, the router started again on every net and reported
-429,908 markers at 30% of its first pass. The stage was removed, and the
-misses stand in the sign-off record until the repair moves before detailed
-routing (a larger hold margin at the tree, and a slew margin for the scan
-enable tree at global route).
+detailed router again, was tried and stopped. The router started again on
+every net and reported 429,908 markers at 30% of its first pass. The stage was
+removed, and the misses stand in the sign-off record.
+
+Second ECO trial
+----------------
+
+A second trial followed the usual incremental recipe: extraction, then
+``global_route -start_incremental``, the repairs, legalisation of the new and
+resized cells alone, destroyed wires on the nets of every changed cell,
+``global_route -end_incremental`` and the detailed router. The repairs
+themselves worked on the extracted layout:
+
+.. code-block:: text
+
+   Gate _55660__copy149: 16 registers, now 16.6 ps early      (90 ps before)
+   Clock delay buffers: 9
+   [INFO RSZ-0038] Inserted 5 buffers in 4 nets.
+   [INFO RSZ-0032] Inserted 59 hold buffers.                  (WNS -0.199 -> +10.0)
+   Changed cells: 73, nets rerouted: 142
+
+The route did not. The routed database still holds the guides of all 33,874
+nets from the global route stage, and the detailed router routes every net
+that has guides from scratch over its old wires: 430,139 markers at 30% of the
+first pass, as in the first trial. With the guides of the untouched nets
+cleared, 5,390 nets were reported with pins outside their guides, and the
+first pass ended with 1,105,963 markers after 54 minutes at four threads. The
+stage was stopped again. The three repairs moved ahead of the detailed route
+instead (run S10 below), and the script of the trial is not kept.
+
+Run S9: fill over the adder patches
+-----------------------------------
+
+The 30 untapped n-well pieces of S8 lay between the two partial blockages
+that each sketch channel keeps free beside its adders. Fill leaves a blockage
+empty, so every channel row was cut twice, and the piece in the middle held no
+tap. The final stage now removes the partial blockages before fill. Run S9 is
+S8's routed slice through the new final stage: the sign-off command's lvs
+check found no untapped well (its only failure was the pending row that no
+longer had anything under it), and the run was stopped there to free the
+cores for S10.
+
+Run S10: repair ahead of the detailed route
+-------------------------------------------
+
+The tree's repair stage now gives delay buffers to every clock gate whose
+registers sit more than 40 ps ahead of the mean register arrival, until they
+are within 25 ps. The global route stage repairs slew with a 25% margin and
+hold with 15 ps, against 8 ps in S8.
+
+.. code-block:: text
+
+   Clock: gate _55660__copy149, 16 registers, 13.1 ps before the mean of 395.0 ps
+   Clock: 8 delay buffers behind early clock gates
 
 Not checked here: DRC and LVS of the GDS, and timing in the sign-off modes,
 which the sign-off run gives.

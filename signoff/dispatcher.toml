@@ -85,6 +85,50 @@ name = "test_mode"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["access_req_reg", "access_ack_reg"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_addr[*]_reg", "access_write_reg", "access_wdata[*]_reg"]
+reason = "held by the APB side while the request is high, and captured by the core at the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata[*]_reg", "access_error_reg"]
+reason = "held by the core while the acknowledge is high, and captured by the APB side once the synchronized acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q_reg"]
+reason = "core reset input, asserted and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1_q_reg"]
+reason = "APB reset input, asserted and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["slice_rst_n_q_reg"]
+reason = "the core reset as the APB side sees it, through a two-flop synchronizer on pclk"
+
+# Scan data
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data is read only in shift mode, and the func mode holds scan_en at 0"
+
 [[coverage.exclude]]
 module = "dispatch_queue"
 text = ["end else if (remove) begin"]

@@ -33,6 +33,14 @@ set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "Final: $open signal nets without a wire, $markers router markers"
 
+# A Verilog module cannot hold a wire and an instance of one name, and sign-off reads the netlist with
+# Yosys. Nets named like an instance get a suffix (run T4's fanout buffers named their output nets so).
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

@@ -69,7 +69,7 @@ proc buffer_tree {net} {
     for {set start 0} {$start < [llength $loads]} {incr start $fanout_group} {
       set name "[$net getName]_fanout_${level}_[llength $drivers]"
       set buffer [odb::dbInst_create $block $fanout_master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm Y] connect $branch
       foreach load [lrange $loads $start [expr {$start + $fanout_group - 1}]] {
         set iterm [lindex $load 1]
