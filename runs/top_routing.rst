@@ -142,3 +142,31 @@ Hold reads -24.8 ps with the routed estimates after a repair that reached
 +8.3 ps with placement wires, and the remaining setup misses are mostly the
 test ports, which the flow's constraints time at the core period. The
 detailed route of ``T4`` is not part of this record.
+
+Cause of the south row's overflow
+---------------------------------
+
+The overflow tiles of ``T4``'s report all lie in one tile row, 111.15 to
+111.72 um, with a capacity of 0:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:disp_data\[313\]
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (316.9200, 111.1500) - (317.4900, 111.7200) on Layer -
+
+A south slice spans 9.99 to 111.78 um (MX, pin edge at the top), so that tile
+row lies wholly inside it, and the next one starts 0.06 um below its edge.
+The slice's abstract covers M1 to M6 over the whole outline up to its pins
+(``OBS ... RECT 1.08 0 122.364 100.994`` on every layer, with the pins at 0
+to 0.192 um of the unmirrored slice), so the tiles that hold the pins' centres
+have no capacity on any layer. The north row's pin edge at 234.09 um falls
+0.18 um inside the tile from 233.70 to 234.27 um, so its pins' tile lies
+mostly outside the slice and keeps its tracks, which is why the north row
+shows no overflow. The tile grid starts at the die origin with a 0.57 um
+step, and the shifted grid tried earlier moved both rows together. The fix
+for the next run is to place the south row so that its pin edge falls the
+same way as the north row's, a little above a tile boundary (for example
+with the top edge at 0.15 um above a multiple of 0.57 um). This was found
+after ``T4``'s detailed route had started and is not yet tried.

@@ -106,6 +106,16 @@ proc on_track {value} {
 }
 
 set south_y [on_grid $port_strip $core_y0 $row_height]
+
+# The global router's tiles are 0.57 um square from the die origin, and the slice's abstract blocks M1 to
+# M6 over its whole outline up to the pins. A tile that holds the pins' centres but lies wholly inside
+# the slice has no capacity, which left 79 of overflow along the south row's pin edge in run T4. The
+# south row moves up by whole rows until its pin edge lies 0.15 to 0.45 um above a tile boundary, so
+# that the pins' tile reaches out into the spine, as the north row's does.
+set tile [dbu 0.57]
+while {($south_y + $slice_height) % $tile < [dbu 0.15] || ($south_y + $slice_height) % $tile > [dbu 0.45]} {
+  incr south_y $row_height
+}
 set north_y [expr {$core_y0 + int(($die_height - $port_strip - $slice_height - $core_y0) / $row_height) * $row_height}]
 set column_x [list [on_track $side_strip]]
 for {set column 1} {$column < 4} {incr column} {
