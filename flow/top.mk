@@ -124,8 +124,10 @@ $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export CLOCK_LAYERS = M4-M7
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb: export TOP_SIGNAL_LAYER = M7
 
 $(TOP_BUILD)/5_1_grt.odb: export OPEN_BLOCKS = dispatcher_slice
-# The south row's pin rows keep about 80 of overflow however long the route runs (run T4), so the route
-# stops after 15 passes and the detailed router takes the rest.
+# Repair inside an incremental route searched the congested tiles again after every buffer (run T4),
+# and was still in its first slew pass after 10 minutes with no overflow left (run T5). The top's route
+# therefore repairs with placement parasitics and routes again, which takes this stage's settings for
+# kept overflow. T5's route had none left after its 15 passes.
 $(TOP_BUILD)/5_1_grt.odb: export ROUTE_PASSES = 15
 $(TOP_BUILD)/5_1_grt.odb: export ROUTE_KEEP_OVERFLOW = 1
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/global_route.tcl $(TOP_SDC_FILES)

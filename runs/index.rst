@@ -167,6 +167,24 @@ detailed routing, and the table says so.
      - 79 (1 on M7)
      - not detailed-routed
      - 110,998 um2 of placed area, 58%
+   * - T4
+     - top
+     - detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 79 kept from global route
+     - 25,144 markers after the first pass, 19,051 at 30% of the second
+     - no routed database
+   * - S9
+     - slice
+     - final stage again on S8's route
+     - as S8
+     - as S8
+     - as S8
+     - 0
+     - 0 markers
+     - fill over the adder patches, no untapped n-well
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8),

@@ -131,3 +131,15 @@ hold with 15 ps, against 8 ps in S8.
 
 Not checked here: DRC and LVS of the GDS, and timing in the sign-off modes,
 which the sign-off run gives.
+
+The global route then had no overflow, with 31 slew buffers (18 nets) and
+320 hold buffers, and ended at -31.5 ps with the flow constraints (the scan
+enable timed as a functional input, as in S8) and +10.5 ps of hold with
+routed estimates. The detailed route at eight threads reached zero markers
+in its seventh pass, after 96 minutes and with a peak of 13.6 GB (a first
+start at four threads was stopped in its second pass):
+
+.. code-block:: text
+
+   pass        0      1      2     3    4    5    6
+   markers  10,113  1,355    866    24    2    2    0

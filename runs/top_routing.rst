@@ -143,6 +143,28 @@ Hold reads -24.8 ps with the routed estimates after a repair that reached
 test ports, which the flow's constraints time at the core period. The
 detailed route of ``T4`` is not part of this record.
 
+Run T4: detailed route, stopped
+-------------------------------
+
+The detailed route of ``T4`` (11 threads, 23 GB) finished its first pass
+after 147 minutes with 25,144 markers, most of them shorts on M6 and M2 and
+spacing on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    293      0    260      0     53      0    345      0
+   EOL                  0    899      0    192      0    179      0     23      0      1      0      1
+   Metal Spacing      510    938      0   1322      0    565      0    117      0     28      0    108
+   Recheck             10   2868      0   2072      0    788      0    217      0     53      0      3
+   Short                0   2140     75    393     17    555     27    269     29   2691     25    123
+
+The second pass reached 30% (19,051 markers) in another hour. At that rate
+the route could not have ended, and the top's final stage and sign-off run
+could not have followed, inside the time left for this revision, so it was
+stopped, and no routed database of ``T4`` exists. The placement of the
+markers was not written out before the stop.
+
 Cause of the south row's overflow
 ---------------------------------
 
@@ -170,3 +192,40 @@ for the next run is to place the south row so that its pin edge falls the
 same way as the north row's, a little above a tile boundary (for example
 with the top edge at 0.15 um above a multiple of 0.57 um). This was found
 after ``T4``'s detailed route had started and is not yet tried.
+
+Run T5: the south row moved
+---------------------------
+
+``T5`` is ``T4``'s netlist on the new floorplan, with the south row at
+10.26 um in place of 9.99 um, so that its pin edge lies 0.33 um above a tile
+boundary. It ran from the floorplan to the global route at six threads, on
+the slice of run S9 and with the tree stage's delay buffers behind early
+clock gates (94 at the top). Both routes of the stage had no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total         13497297       2548732           18.88%             0 /  0 /  0     first route
+   Total         13497092       2555855           18.94%             0 /  0 /  0     after repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - South row
+     - Overflow after global route
+   * - T4
+     - 9.99 um, pin edge 0.06 um above a tile boundary
+     - 79
+   * - T5
+     - 10.26 um, pin edge 0.33 um above a tile boundary
+     - 0
+
+Repair with placement parasitics found 1,250 slew violations (1,951 buffers
+in 921 nets) and 808 hold endpoints (819 buffers). With routed estimates and
+the flow constraints, which time the test ports at the core period, the stage
+ended at -366.8 ps (TNS -10,471 ps) and -33.0 ps of hold. A second try of
+the same stage with repair inside an incremental route, now that no overflow
+was left, was stopped after more than ten minutes in its first slew pass,
+so the top keeps the repair on placement parasitics. The detailed route of
+``T5`` is not part of this revision.

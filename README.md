@@ -19,11 +19,12 @@ register file in the spine between them, and the band of engine return port
 registers under the north row.
 
 **The design is not signed off.** The slice is routed, has a GDS and a whole
-sign-off run (run S8, SIGNOFF OPEN), whose four misses are listed in
-`signoff/pending`. The top is placed within its placement target, has its
-clock tree and is globally routed (run T4). Its detailed route, GDS and
-sign-off run and the flat checks across both levels are not in this
-revision, and stand in `signoff/pending`.
+sign-off run (run S8, SIGNOFF OPEN), whose misses are listed in
+`signoff/pending`. Run S9 removed its untapped n-wells, and run S10 moved the
+repairs for its other three misses ahead of the detailed route. The top is
+placed, has its clock tree and is globally routed without overflow (run T5).
+Its detailed route, GDS and sign-off run and the flat checks across both
+levels are not in this revision, and stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,7 +49,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Insertion delay, skew | at most 595 ps, 100 ps, flat | slice alone: 328 ps and 122 ps at SS, 193 ps and 73 ps at FF; top's registers at 931 ps mean, 587 to 1,031 ps, at SS (estimated wires); flat not measured | S8, T4 |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.70% (4.9 mV) of its 1%, top not measured | S8 |
 | DRC | no class of error beyond a stock block's | slice: no error beyond the deck's stock markers, no router marker; top not detailed-routed | S8 |
-| Top global route | no overflow before detailed routing | 79 left in the south slices' pin rows (none over the slices after the M7 fix) | T4 |
+| Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 |
 
 ## Using the repository
 
@@ -103,12 +104,12 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-- The top's detailed route, GDS and sign-off run. Run T4 is globally routed
-  with 79 of overflow left in the last tile row of the south slices, where
-  their input pins stand on M5 every 0.192 um; the cause is not found, and
-  the route now leaves that overflow to the detailed router
-  (`runs/top_routing.rst`). The zero capacity over the slices on M7 that
-  stopped run T3 is explained and fixed there.
+- The top's detailed route, GDS and sign-off run. T4's detailed route ended
+  its first pass with 25,144 markers after 147 minutes and was stopped in
+  its second. The south row's overflow came from the global router's tiles,
+  which held the pins' centres wholly inside the slice's blocked outline;
+  the south row now sits 0.27 um higher, and T5's global route has no
+  overflow (`runs/top_routing.rst`).
 - Top timing after the clock tree (T4, placement wires): clock-gate enables
   miss by up to 369 ps, because a gate's clock arrives about 226 ps before the
   registers that launch its enable, and engine outputs by up to 242 ps. The
@@ -119,9 +120,10 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
   adds 310 ps). Flat timing, flat insertion and skew, and the scan shift of
   the top need the routed top. The slice alone misses the skew limit (122.3
   ps at SS).
-- The slice's four sign-off misses (`signoff/pending`): one 0.2 ps hold miss
-  and the scan enable tree's slew, both from repair sized with placement
-  wires; the port-register skew of one clock-gate copy; and 30 untapped n-well
-  pieces beside the macro channels. Each needs a slice rebuild. An ECO stage
-  on the routed database was tried and removed (*Slice routing* in `runs/`).
+- The slice's sign-off misses of run S8 (`signoff/pending`): one 0.2 ps hold
+  miss, the scan enable tree's slew, and the port-register skew of one
+  clock-gate copy. An ECO stage on the routed database was tried twice and
+  removed, because the detailed router routed every net again over its old
+  wires (*Slice routing* in `runs/`). The repairs now run before the
+  detailed route (run S10). The untapped n-wells are gone (run S9).
 - The late change (saturating counters) is not started.
