@@ -185,7 +185,25 @@ detailed routing, and the table says so.
      - 0
      - 0 markers
      - fill over the adder patches, no untapped n-well
+   * - S10
+     - slice
+     - GDS, sign-off run
+     - -26.7 (func)
+     - -129.2 over 11 endpoints (func)
+     - +5.6 (FF)
+     - 0
+     - 0 markers, DRC clean
+     - 4,946 um2 of cells, 55.3%
+   * - T5
+     - top
+     - global route, south row moved
+     - -366.8 (flow constraints)
+     - -10,471 (flow constraints)
+     - -33.0
+     - 0
+     - not detailed-routed
+     - 111,117 um2 of placed area, 59%
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
-placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8),
-*Sign-off runs* (S8), *Top clock tree* (T3, T4) and *Top global route* (T3, T4).
+placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S10),
+*Sign-off runs* (S8, S10), *Top clock tree* (T3, T4) and *Top global route* (T3 to T5).

@@ -1,6 +1,60 @@
 Sign-off runs
 =============
 
+Slice, run S10
+--------------
+
+``signoff run signoff/dispatcher_slice.toml --record`` on the routed slice of
+run S10 (repairs ahead of the detailed route, fill over the adder patches)
+gave SIGNOFF FAIL: 24 checks passed, slack and clocks failed and electrical
+stayed open. Two of the failures were pending rows of S8 that had nothing
+under them any more, because the hold miss and the port skew are mended. The
+third is new and was not listed: a setup miss on a static input. The pending
+list now holds exactly the two misses below, and the next whole run is
+expected to be OPEN. ``runs/signoff.csv`` is this run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figures
+   * - slack
+     - miss
+     - setup -26.7 ps at SS in ``func``, ``slice_id[1]`` to the enable of
+       clock gate ``_55635_`` (11 endpoints), behind three hold buffers of
+       70 ps from the global route's 15 ps margin; hold +5.6 ps at FF (S8:
+       -0.2 ps)
+   * - clocks
+     - pass, but for the stale row
+     - port-register skew 36.2 ps against 55.6 ps (S8: 84.3 ps), clock skew
+       68.4 ps, insertion 353 ps at SS
+   * - electrical
+     - miss
+     - slew up to 325.5 ps at SS (14 pins) and 344.2 ps at FF (28 pins)
+       against 320 ps, on the scan enable of the dispatch queue's words (S8:
+       416 ps at 61 pins)
+   * - lvs
+     - pass
+     - every n-well reaches a tap (S8: 30 did not)
+   * - drc, routing
+     - pass
+     - no error beyond the deck's 13,076 stock markers, no router marker,
+       216,654 um of wire
+   * - power, ir
+     - pass
+     - 59.1 mW from the workload run, static drop 0.70% (4.9 mV)
+   * - every other check
+     - pass
+     - bench, coverage (100% of lines and branches), mutants (93%), gatesim,
+       equiv, rtl, crossings, placement, macros, grid, corners, parasitics,
+       sdc, constrained, exceptions
+
+The setup miss needs the hold repair to leave the static ``slice_id`` inputs
+alone, or those inputs a budget that reflects their tie-off. The slew miss
+needs the scan enable's last buffers sized on routed wires.
+
 Slice, run S8
 -------------
 

@@ -19,9 +19,10 @@ register file in the spine between them, and the band of engine return port
 registers under the north row.
 
 **The design is not signed off.** The slice is routed, has a GDS and a whole
-sign-off run (run S8, SIGNOFF OPEN), whose misses are listed in
-`signoff/pending`. Run S9 removed its untapped n-wells, and run S10 moved the
-repairs for its other three misses ahead of the detailed route. The top is
+sign-off run (run S10, SIGNOFF FAIL), with two misses that `signoff/pending`
+now lists: a setup miss of 26.7 ps on a static input and the scan enable's
+slew at up to 28 pins. S10 mended S8's hold miss, port skew and untapped
+n-wells. The top is
 placed, has its clock tree and is globally routed without overflow (run T5).
 Its detailed route, GDS and sign-off run and the flat checks across both
 levels are not in this revision, and stand in `signoff/pending`.
@@ -37,18 +38,18 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 900 MHz (1.111 ns) | +7.6 ps setup at SS, -0.2 ps hold at FF (one shift path), routed and extracted | S8 |
+| Core clock, slice | 900 MHz (1.111 ns) | -26.7 ps setup at SS (a static input behind hold buffers), +5.6 ps hold at FF, routed and extracted by the sign-off run | S10 |
 | Core clock, top | 900 MHz (1.111 ns) | -6.3 ps on functional paths after placement (target -56 ps met; -103.6 ps in T3, -192.7 ps in T2); after the clock tree -369.1 ps on a clock-gate enable and -241.9 ps on an engine output, with placement wires | T4 |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
-| Slice utilization | 52% | 52.1% placed, 55.1% routed with the tree and repair | S4, S8 |
+| Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S10 |
 | Channels between slices | at most 12 um | 12 um | T2 |
 | SLVT share | at most 35% of cells | slice 13.7% routed | S8 |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
 | Insertion delay, skew | at most 595 ps, 100 ps, flat | slice alone: 328 ps and 122 ps at SS, 193 ps and 73 ps at FF; top's registers at 931 ps mean, 587 to 1,031 ps, at SS (estimated wires); flat not measured | S8, T4 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.70% (4.9 mV) of its 1%, top not measured | S8 |
-| DRC | no class of error beyond a stock block's | slice: no error beyond the deck's stock markers, no router marker; top not detailed-routed | S8 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.70% (4.9 mV) of its 1%, top not measured | S10 |
+| DRC | no class of error beyond a stock block's | slice: no error beyond the deck's stock markers, no router marker; top not detailed-routed | S10 |
 | Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 |
 
 ## Using the repository
@@ -120,10 +121,10 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
   adds 310 ps). Flat timing, flat insertion and skew, and the scan shift of
   the top need the routed top. The slice alone misses the skew limit (122.3
   ps at SS).
-- The slice's sign-off misses of run S8 (`signoff/pending`): one 0.2 ps hold
-  miss, the scan enable tree's slew, and the port-register skew of one
-  clock-gate copy. An ECO stage on the routed database was tried twice and
-  removed, because the detailed router routed every net again over its old
-  wires (*Slice routing* in `runs/`). The repairs now run before the
-  detailed route (run S10). The untapped n-wells are gone (run S9).
+- The slice's sign-off misses (`signoff/pending`, run S10): setup -26.7 ps
+  from `slice_id` to a clock-gate enable, behind three hold buffers that the
+  global route's 15 ps hold margin added, and the scan enable's slew (up to
+  344 ps against 320 ps at FF). An ECO stage on the routed database was
+  tried twice and removed, because the detailed router routed every net
+  again over its old wires (*Slice routing* in `runs/`).
 - The late change (saturating counters) is not started.
