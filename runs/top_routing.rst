@@ -188,10 +188,10 @@ have no capacity on any layer. The north row's pin edge at 234.09 um falls
 mostly outside the slice and keeps its tracks, which is why the north row
 shows no overflow. The tile grid starts at the die origin with a 0.57 um
 step, and the shifted grid tried earlier moved both rows together. The fix
-for the next run is to place the south row so that its pin edge falls the
-same way as the north row's, a little above a tile boundary (for example
-with the top edge at 0.15 um above a multiple of 0.57 um). This was found
-after ``T4``'s detailed route had started and is not yet tried.
+is to place the south row so that its pin edge falls the same way as the
+north row's, a little above a tile boundary (0.15 to 0.45 um above a multiple
+of 0.57 um). It was found after ``T4``'s detailed route had started, and run
+``T5`` below carries it.
 
 Run T5: the south row moved
 ---------------------------
