@@ -151,3 +151,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb build/dispatcher_slice/6_fina
 	cp $(TOP_BUILD)/6_final.def $(TOP_RESULTS)/6_final.def
 	$(TOP_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(CURDIR)/build/dispatcher_slice/6_final.gds do-gds > $(TOP_BUILD)/logs/6_gds.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Supply feed points for the sign-off IR analysis, from the grid
+.PHONY: bumps
+bumps: $(TOP_BUILD)/2_2_pdn.odb flow/scripts/bump_sources.tcl
+	$(call TOP_STAGE,bumps,bump_sources.tcl)

@@ -1,4 +1,4 @@
-include = "signoff/dispatcher.limits.toml"
+include = ["signoff/dispatcher.limits.toml", "signoff/dispatcher.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -43,19 +43,27 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-set registers {}
+# Each gate is compared with the registers of its own clock. The top's pclk registers sit some 400 ps
+# before its clk registers, and against the mean of both its pclk gates took up to 19 delay buffers each.
+set registers [dict create]
 set gates {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
+  set clock [get_property $pin clocks]
   if {[string match ICG* [get_property $cell ref_name]]} {
     lappend gates $cell
-  } else {
-    lappend registers $pin
+  } elseif {$clock ne ""} {
+    dict lappend registers [get_full_name $clock] $pin
   }
 }
-set register_mean [mean_arrival $registers]
+set register_means [dict map {clock pins} $registers {mean_arrival $pins}]
 set delay_count 0
 foreach gate $gates {
+  set clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
+  if {$clock eq ""} {
+    continue
+  }
+  set register_mean [dict get $register_means [get_full_name $clock]]
   set gate_clock [get_pins -of_objects $gate -filter "name == GCLK"]
   set sinks [clock_sinks [get_nets -of_objects $gate_clock]]
   if {$sinks eq "" || $register_mean - [mean_arrival $sinks] <= 40} {
@@ -70,6 +78,10 @@ foreach gate $gates {
     [llength $sinks] [expr {$register_mean - [mean_arrival $sinks]}] $register_mean]
 }
 puts "Clock: $delay_count delay buffers behind early clock gates"
+
+# Parasitics of the new delay buffers' nets. Without this, repair_timing stopped with signal 11 in its
+# first timing update at the top (run T8).
+estimate_parasitics -placement
 
 # Setup, then hold
 # Hold is repaired against a margin of 10 ps over the 8 ps uncertainty, because the flat top analysis

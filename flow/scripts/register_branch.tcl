@@ -56,17 +56,23 @@ proc balance_register_branch {latency_file} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
+  $root_input connect [delay_chain $trunk_end $count clock_register_delay $x $y]
+  detailed_placement
+  return $slice_arrival
+}
+
+# A chain of BUFx4 delay buffers at one place, named prefix_0 on; returns the chain's output net
+proc delay_chain {input count prefix x y} {
+  set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set net $trunk_end
+  set net $input
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $delay_master "clock_register_delay_$index"]
+    set buffer [odb::dbInst_create $block $delay_master "${prefix}_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_register_delay_$index"]
+    set net [odb::dbNet_create $block "${prefix}_$index"]
     [$buffer findITerm Y] connect $net
   }
-  $root_input connect $net
-  detailed_placement
-  return $slice_arrival
+  return $net
 }

@@ -10,7 +10,30 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 
+# A gate copy at the top spans at most 40 um (half perimeter), so that it can drive its flops directly.
+set most_span [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 source flow/scripts/clock_gates.tcl
+
+# Clock gates beside their flops
+# Placement leaves a gate near its enable logic, in run T8 up to 100 um from its flops. Every gate is
+# moved to the middle of the flops that it drives, so that its output slew stays low.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+}
 
 # Spine middle, between the two rows of slices
 set dbu [$block getDbUnitsPerMicron]
@@ -144,21 +167,93 @@ foreach net [$block getNets] {
   }
 }
 
-proc branch {name sinks} {
-  global block trunk_master trunk_end centre_x centre_y
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation $centre_x $centre_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $trunk_end
-  set net [odb::dbNet_create $block $name]
-  [$buffer findITerm Y] connect $net
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
+# Register branch
+# The top's flops and clock gates fill the spine and a strip along the north edge, 550 um wide. One tree
+# built by the tool over all of them was nine levels deep, and its registers spread over 170 ps (run T7).
+# The branch is therefore an H-tree of repeaters like the slice branch: 16 taps in the spine and 8 along
+# each port strip that holds registers. The builder then makes only a small tree under each tap.
+set register_net [repeater clock_registers $centre_x $centre_y $trunk_end]
+
+proc htree {name input box levels} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {$levels == 0} {
+    return [list [list $input $x $y]]
   }
-  return $net
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set children [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+  } else {
+    set children [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+  }
+  set taps {}
+  foreach child $children side {0 1} {
+    lassign $child child_x0 child_y0 child_x1 child_y1
+    set child_x [expr {($child_x0 + $child_x1) / 2}]
+    set child_y [expr {($child_y0 + $child_y1) / 2}]
+    set net [repeater_line $name$side $input [list [list $x $y] [list $child_x $child_y]]]
+    lappend taps {*}[htree $name$side $net $child [expr {$levels - 1}]]
+  }
+  return $taps
 }
-set register_net [branch clock_registers $register_pins]
+
+set south_bottom [$die yMax]
+set north_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set south_bottom [expr {min($south_bottom, [[$inst getBBox] yMin])}]
+    set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+  }
+}
+set strips [dict create]
+foreach sink $register_pins {
+  set y [expr {([[$sink getBBox] yMin] + [[$sink getBBox] yMax]) / 2}]
+  set strip [expr {$y > $north_top ? "north" : ($y < $south_bottom ? "south" : "spine")}]
+  dict lappend strips $strip $sink
+}
+
+set taps [dict create]
+dict set taps spine [htree clock_registers_spine $register_net \
+  [list [$core xMin] $south_top [$core xMax] $north_bottom] 4]
+foreach strip {north south} y0 [list $north_top [$core yMin]] y1 [list [$core yMax] $south_bottom] {
+  if {![dict exists $strips $strip]} {
+    continue
+  }
+  set strip_y [expr {($y0 + $y1) / 2}]
+  set strip_net [repeater_line clock_registers_$strip $register_net \
+    [list [list $centre_x $centre_y] [list $centre_x $strip_y]]]
+  dict set taps $strip [htree clock_registers_$strip $strip_net [list [$core xMin] $y0 [$core xMax] $y1] 3]
+}
+
+# Each flop and clock gate goes to the nearest tap of its own strip
+set tap_nets {}
+dict for {strip strip_sinks} $strips {
+  foreach sink $strip_sinks {
+    set box [$sink getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach tap [dict get $taps $strip] {
+      lassign $tap net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+    $sink disconnect
+    $sink connect $nearest
+  }
+  foreach tap [dict get $taps $strip] {
+    set net [lindex $tap 0]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads == 0} {
+      error "register tap [$net getName] has no sinks"
+    }
+    lappend tap_nets [$net getName]
+  }
+}
+puts "Clock: [llength $tap_nets] register taps"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -168,22 +263,62 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# The builder gives every clock gate its own small tree.
-set tree_nets [list [$register_net getName] [[[$block findBTerm pclk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
+# Each clock gate copy drives its flops directly. With a tree of its own under each gate, the gated
+# flops came 45 ps after the free ones of the same tap in a trial (placement parasitics, SS).
+set tree_nets [list [[[$block findBTerm pclk] getNet] getName]]
+lappend tree_nets {*}$tap_nets
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets
 detailed_placement
 
-# Register branch delay
+# Tap balance
+# The taps' trees differ in depth and load. Every tap whose registers come early on the mean gets BUFx4
+# delay buffers ahead of its repeater, up to the latest tap.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/scripts/register_branch.tcl
+
+proc tap_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend pins "[$inst getName]/CLK"
+    } elseif {[string match ICG* $master]} {
+      lappend pins {*}[tap_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pins {*}[tap_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+set tap_means {}
+foreach name $tap_nets {
+  lappend tap_means [mean_arrival [tap_registers [$block findNet $name]]]
+}
+set latest [tcl::mathfunc::max {*}$tap_means]
+foreach name $tap_nets mean $tap_means {
+  set net [$block findNet $name]
+  set tap [[$net getFirstOutput] getInst]
+  set tap_input [$tap findITerm A]
+  set input [$tap_input getNet]
+  set count [expr {int(round(($latest - $mean) / 26.0))}]
+  lassign [$tap getLocation] x y
+  $tap_input disconnect
+  $tap_input connect [delay_chain $input $count "[$tap getName]_delay" $x $y]
+  puts [format "Clock: tap %s, %d registers at %.1f ps, %d delay buffers" [$net getName] \
+    [llength [tap_registers $net]] $mean $count]
+}
+detailed_placement
+
+# Register branch delay
+estimate_parasitics -placement
 set slice_arrival [balance_register_branch $::env(SLICE_CLOCK_LATENCY)]
 estimate_parasitics -placement
 set register_clock_pins {}
