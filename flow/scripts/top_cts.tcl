@@ -120,8 +120,9 @@ puts "Clock trunk: to ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um"
 # Branches
 # At the trunk's end the clock splits. The slice branch is an H-tree along the spine: one repeater at the
 # middle of each half and one under each column of slices, whose clock pins face each other across the
-# spine, and that repeater drives the two pins. Every slice pin is then the same distance and the same
-# number of repeaters from the trunk's end. The register branch reaches the top's own flops and clock
+# spine, and that repeater drives a last repeater at each of the two pins. Every slice pin is then the
+# same distance and the same number of repeaters from the trunk's end. Driven straight from the column
+# repeater over the spine, the pins saw 61 to 66 ps of slew at TT in run T8, against 60 ps. The register branch reaches the top's own flops and clock
 # gates, and gets a delay after its tree is built, so that the top's registers are clocked with the
 # slices' registers and not with the slices' pins.
 set slice_pins {}
@@ -149,8 +150,12 @@ foreach half {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
     set column_net [repeater_line clock_slices_column$column $half_net \
       [list [list $half_x $centre_y] [list $column_x $centre_y]]]
     foreach sink [dict get $columns $column_x] {
+      set box [$sink getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {[$box yMin] < $centre_y ? [$box yMax] + 2 * $dbu : [$box yMin] - 2 * $dbu}]
+      set pin_net [repeater "clock_slices_[[$sink getInst] getName]" $pin_x $pin_y $column_net]
       $sink disconnect
-      $sink connect $column_net
+      $sink connect $pin_net
     }
   }
 }
@@ -267,9 +272,11 @@ foreach inst [$block getInsts] {
 # flops came 45 ps after the free ones of the same tap in a trial (placement parasitics, SS).
 set tree_nets [list [[[$block findBTerm pclk] getNet] getName]]
 lappend tree_nets {*}$tap_nets
+# Leaf clusters are held to 20 sinks within 40 um, because a BUFx8 leaf with 25 flops over 60 um
+# reached 68 ps of slew at TT in run T8, against 60 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
 detailed_placement
 
 # Tap balance
