@@ -248,7 +248,25 @@ detailed routing, and the table says so.
      - 0 from global route
      - 23,362 markers after the first pass (49 minutes), 3,288 after the second
      - no routed database
+   * - T8
+     - top
+     - global route, register H-tree, on S12
+     - -33.6 (func)
+     - -712 (func)
+     - -4.7
+     - 0
+     - not detailed-routed
+     - 110,975 um2 of placed area, 58%
+   * - T9
+     - top
+     - global route, a repeater at each slice pin
+     - -40.8 (func)
+     - -676 (func)
+     - -9.0
+     - 0
+     - not detailed-routed
+     - 110,998 um2 of placed area, 58%
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12), *Top clock tree* (T3, T4, T6, T7) and *Top global route* (T3 to T5, T7).
+*Sign-off runs* (S8, S10, S12), *Top clock tree* (T3, T4, T6 to T9) and *Top global route* (T3 to T5, T7).

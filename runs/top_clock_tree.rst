@@ -237,3 +237,138 @@ The functional worst paths are ``u_slice1/pb_in_valid`` and the dispatch
 skid words of slice 4. Hold misses by up to 26.6 ps at
 FF on the return crossbar's port registers of engines 12 and 13, before the
 detailed route and its repair.
+
+Run T8: an H-tree for the register branch
+-----------------------------------------
+
+T8 took T7's placement and rebuilt the clock tree at commit ``0d8be73``. A
+trace of T7's tree showed where its spread came from. The builder had put
+every top register under one tree from the middle of the spine, nine levels of
+LVT BUFx12 for the farthest free flops, and each clock gate got two more levels
+of its own below the gate. The latest flop of T7 (placement wires, M5, SS,
+from the clock pin's first repeater):
+
+.. code-block:: text
+
+   clock_registers/A                  353.7
+   clkbuf_0 ... clkbuf_4_0_0 (8 levels) 413.9 to 673.5
+   clkbuf_leaf_2 (BUFx8, 25 flops)    790.5
+   eng_disp_data[53]_reg/CLK          799.4
+
+The register branch is now built like the slice branch. SLVT BUFx16f
+repeaters form an H-tree from the middle of the spine to 16 taps, each over
+69 x 61 um of the spine, and a line of repeaters up the middle channel feeds a
+second H-tree of 8 taps along the north port strip. The builder makes only the
+small tree under each tap. Four trials on T7's placement took it the rest of
+the way (placement wires, M5, SS, top registers from the first repeater):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Register branch
+     - Top registers (ps)
+   * - T7's tree, for comparison
+     - 684 to 851 (gated 685 to 746, free 726 to 852)
+   * - H-tree to 24 taps, a tree under each clock gate
+     - 739 to 886 (gated about 45 ps after free in each tap)
+   * - the same, gates driving their flops directly
+     - 738 to 896 (gates up to 100 um from their flops, 139 ps slew)
+   * - gates moved to the middle of their flops
+     - 702 to 829
+   * - gate copies of at most 40 um as well (committed)
+     - 710 to 793, mean 765 against the slices' 775
+
+Synthesis had left some gates next to their enable logic, 100 um from the
+flops they drive, which is where the slow gated tails came from. The taps
+also differ in load. The busiest tap clocks 1,802 flops and the quietest 11,
+so their means spread from 643.5 to 760.9 ps, and the tap balance put 40 delay
+buffers ahead of the early taps.
+
+The repair stage then stopped twice. The early-gate check compared every
+gate with the mean of all registers, pclk's included, so pclk's gates (400 ps
+ahead of clk's registers) took up to 19 delay buffers each. With the check
+made per clock only one delay buffer went in, but ``repair_timing`` still
+stopped with signal 11 in ``pruneCrprArrivals``. Estimating the parasitics
+again after the delay buffers cured it. Both changes leave the slice's tree
+and repair databases byte-identical to S12's (same inputs, six threads).
+
+At the global route (no overflow), timed afterwards as for T7 with the ``func``
+SDC, one corner loaded at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T8
+   * - top registers at SS, from the first repeater (ps)
+     - 523.8 to 696.5, mean 571.4
+     - 514.1 to 578.3, mean 549.8
+   * - slice clock pins at SS (ps)
+     - 295.2 to 300.4
+     - 295.5 to 300.3
+   * - top registers at FF (ps)
+     - not measured
+     - 351.2 to 395.5
+   * - setup, worst and total at SS (ps)
+     - -73.9, -2,070.6
+     - -33.6, -711.5
+   * - hold at FF (ps)
+     - -26.6
+     - -4.7
+
+The balance at the route stage left the branch without a delay buffer (top
+registers 627.8 ps against the slices' 617.8 ps in late arrival). With S12's
+own 175 to 253 ps behind the slice pins, the slices' registers sit at about
+470 to 554 ps, so the estimated flat insertion is 578 ps against 595 ps and the
+skew 108 ps against 100 ps. The late top registers are the tail of a few taps.
+These figures rest on global-route parasitics and the slices' timing views;
+the flat check on the routed top decides.
+
+Run T9: clock-pin slew
+----------------------
+
+T8's global route was timed once more at TT, where the clock pins' slew limit
+of 60 ps applies. Eleven pins were over it, on three kinds of net:
+
+.. code-block:: text
+
+   clkbuf_leaf_7_clock_registers_spine0111_1_regs   BUFx8, 25 flops    68.1 ps
+   clock_slices_column0_1 to column3_1               BUFx16f, 2 pins    60.7 to 65.8 ps
+   clkbuf_1_0__f_clock_registers_spine0001_1_regs   BUFx12, 15 sinks   61.4 ps
+
+T9 (commit ``48653bd``, T8's placement again) puts one more BUFx16f at each
+slice clock pin, 2 um into the spine, and holds the builder's leaf clusters to
+20 sinks within 40 um (24 within 60 um before). At its global route (no
+overflow), timed as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T8
+     - T9
+   * - clock pins over 60 ps at TT
+     - 11, on 6 nets
+     - 6, on 1 net (BUFx12, 15 sinks, 67.1 ps)
+   * - slice clock pins at SS (ps)
+     - 295.5 to 300.3
+     - 312.3 to 316.6
+   * - top registers at SS (ps)
+     - 514.1 to 578.3, mean 549.8
+     - 522.3 to 595.0, mean 556.2
+   * - top registers at FF (ps)
+     - 351.2 to 395.5
+     - 358.8 to 405.7
+   * - setup, worst and total at SS (ps)
+     - -33.6, -711.5
+     - -40.8, -676.2
+   * - hold at FF (ps)
+     - -4.7
+     - -9.0
+
+The slices' registers now sit at about 487 to 570 ps, so the estimated flat
+insertion is 595 ps, right at the limit, and the skew 108 ps. T9 went on to the
+detailed route, and T8's route was stopped at 90% of its first pass (12,618
+markers), as was a second route of T7 at 80% of its first pass.
