@@ -1120,6 +1120,14 @@ all eight slices over the longer distance from the die edge, so it takes the
 larger share. The 48 macros alone draw 144 mW, about 206 mA at 0.7 V, 26 mA a
 slice. The total follows from the power of the workload run.
 
+The chip feeds the block from flip-chip bumps over it. We take a square array
+at a 43.2 um pitch (twice the M9 strap pitch), with VDD and VSS alternating
+like a checkerboard, so that each supply has a bump every 61 um on the
+diagonal. A bump's 16 um pad lands on the one M9 strap of its supply under it.
+The sign-off IR analysis of the top feeds each bump into that strap at three
+points 6 um apart along the pad, 52 bumps for each supply
+(``signoff/dispatcher.bumps.toml``, written by ``make bumps``).
+
 
 Protocol models
 ===============
