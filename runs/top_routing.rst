@@ -254,3 +254,30 @@ the dense rows of the spine (M2 end-of-line keep-outs 5,262, shorts 2,386).
 The second pass brought the count down to 3,288 markers (T4 still had
 19,051 at 30% of its second pass). The probe was left running into its third
 pass when this revision was made, and no routed top exists.
+
+Run T9: the first routed top
+----------------------------
+
+T9's global route (no overflow, commit ``48653bd``) went through the detailed
+router at twelve threads. Two earlier attempts were stopped once a better
+clock tree was ready: a second route of T7 at 80% of its first pass, and
+T8's at 90% of its first pass.
+
+.. code-block:: text
+
+   pass 0   20,623 markers   32.8 minutes
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2066     59    339     10    501     32    152     22    188      7      1
+   eolKeepOut           0   5166      0    640      0    696      0    120      0     15      0      3
+   Recheck             13   2834      0   1938      0    882      0    251      0     61      0      6
+   pass 1    5,573 markers at 90% of the pass
+   pass 9       12 markers, unchanged to pass 64
+   8,665 s elapsed, 25.8 GB peak
+
+The whole route took 2 hours 24 minutes. The 12 markers left are all of one
+kind, ``Rect Only`` on M5, in two places on one net, ``clock_trunk_2``, the
+trunk segment along the spine with the double-width rule. The router made a
+jog in the wide M5 wire there that is not a plain rectangle, and no later pass
+removed it. They are kept in the final database (``FINAL_KEEP_MARKERS``) and
+stand in the open items. The next route can keep the wide rule to M6 and M7,
+where the trunk's long legs lie, so that no wide jog is made on M5.
