@@ -266,7 +266,16 @@ detailed routing, and the table says so.
      - 0
      - not detailed-routed
      - 110,998 um2 of placed area, 58%
+   * - T9
+     - top
+     - routed, GDS, sign-off run, SIGNOFF FAIL
+     - -56.5 (func)
+     - not recorded
+     - -20.4 (FF)
+     - 0
+     - 12 router markers, 14 deck errors, all on the wide trunk
+     - 10,196 um2 of cells
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12), *Top clock tree* (T3, T4, T6 to T9) and *Top global route* (T3 to T5, T7).
+*Sign-off runs* (S8, S10, S12, T9), *Top clock tree* (T3, T4, T6 to T9) and *Top global route* (T3 to T5, T7, T9).

@@ -168,3 +168,63 @@ S10's recorded figures.
      - pass
      - ``slice_id`` is timed by its ``set_max_delay`` alone and listed as a
        static crossing, which the command takes on its reason
+
+Run T9: the first whole run of the top
+--------------------------------------
+
+``signoff run signoff/dispatcher.toml`` on the routed top of run T9 (commit
+``50916eb``, S12's slice views and GDS) ran every check in both modes in
+about 40 minutes and gave SIGNOFF FAIL. Nine checks passed, and levels and
+goals passed apart from their stale pending rows, as did most of the failed
+ones (gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power,
+lvs, corners, parasitics, clocks), whose only failing item was a pending row
+left from before the top was routed. Those rows are gone from
+``signoff/pending``. The real misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Check
+     - Figures
+   * - slack
+     - setup -56.5 ps at SS in ``func`` (84 endpoints, ``u_return_xbar.pop_pending_q``),
+       output setup -27.4 ps (``eng_disp_data[845]``), hold -20.4 ps at FF
+       (87 endpoints from ``eng_ret_data`` into the return port registers)
+       and -8.1 ps at TT; ``shift`` has the same hold misses
+   * - electrical
+     - 42 data pins over the 320 ps slew limit at SS, worst 369.9 ps on the
+       return port registers of engine 11
+   * - ir
+     - 8.61% on VDD and 7.69% on VSS against 2%, worst under ``u_slice0``,
+       with the 52 bumps a supply of the 43.2 um array
+   * - routing, drc
+     - 12 router markers (Rect Only, M5) and 14 deck errors (M5 bends, even
+       multiple widths on M4, M5 and M7), all on the double-width trunk
+   * - structure
+     - ``apb_paddr[1:0]`` and ``apb_penable`` are read by nothing and not listed
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+
+Power from the workload was 506.4 mW (each slice counted at its own
+59.8 mW). The hold misses at FF did not show in the flow, which repairs with
+both corners loaded. Timed with the fast corner alone on the global route,
+the same endpoints missed by 9 ps, so the next route repairs hold in a session
+with one corner. The project's own checks on T9 with S12:
+
+.. code-block:: text
+
+   CLOCK_INSERTION FAIL corner=slow clock=clk max=587.7 min=474.7 skew=113.0
+   CLOCK_INSERTION PASS corner=typ  clock=clk max=479.5 min=393.8 skew=85.7
+   CLOCK_INSERTION PASS corner=fast clock=clk max=421.8 min=351.5 skew=70.3
+   FLAT_TIMING FAIL mode=func  corner=slow setup=-166.5 hold=-0.5  tns=-5570.9
+   FLAT_TIMING FAIL mode=shift corner=slow setup=3822.2 hold=-0.5
+   FLAT_TIMING FAIL mode=func  corner=fast setup=48.5   hold=-19.7
+   FLAT_TIMING FAIL mode=shift corner=fast setup=4022.4 hold=-19.7
+   FLOORPLAN PASS dispatcher: 32 passed (SLVT 13.0% of 58,668 cells)
+
+The rules check first failed on the routed top because it followed scan
+ports through at most eight buffers, and the route had driven slice 7's scan
+output to the west edge through more. It now follows 64. The scan shift
+simulation of the top's 37 chains had not finished when this revision was
+made.

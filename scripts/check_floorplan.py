@@ -259,12 +259,13 @@ else:
 # Scan ports
 # The functional mode leaves the scan ports untimed, which holds only while a scan input reaches nothing
 # but the SI pin at the head of its chain (or a slice's scan input) and a scan output is driven by nothing
-# but the end of its chain.
+# but the end of its chain. Buffers are followed to a depth of 64, because the routed top drives a far
+# slice's scan output to the west edge through a repeater chain longer than eight (run T9).
 def port_loads(net, depth=0):
     found = []
     for iterm in sinks(net):
         inst = iterm.getInst()
-        if is_buffer(inst) and depth < 8:
+        if is_buffer(inst) and depth < 64:
             found += port_loads(inst.findITerm("Y").getNet(), depth + 1)
         else:
             found.append(iterm)
@@ -276,7 +277,7 @@ def port_driver(net, depth=0):
     if len(drivers) != 1:
         return None
     inst = drivers[0].getInst()
-    if is_buffer(inst) and depth < 8:
+    if is_buffer(inst) and depth < 64:
         return port_driver(inst.findITerm("A").getNet(), depth + 1)
     return drivers[0]
 

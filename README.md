@@ -20,12 +20,10 @@ registers under the north row.
 
 **The design is not signed off.** The slice is signed off. Its whole
 sign-off run on the routed slice of run S12 gives SIGNOFF PASS, and the
-project's own checks pass on it alone (flat timing, insertion and skew, scan
-shift of its four chains, floorplan and SLVT rules). The top is placed on
-S12's views, has its new clock trunk and is globally routed without overflow
-(run T7), with -73.9 ps of setup left at SS on estimated wires. Its detailed
-route, GDS and sign-off run and the flat checks across both levels are not in
-this revision, and stand in `signoff/pending`.
+project's own checks pass on it alone. The top is routed and streamed to GDS
+(run T9) and has had its first whole sign-off run, which fails on setup and
+hold, slew at the engine return registers, IR drop and the wide clock trunk's
+markers. These misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -39,18 +37,18 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | -73.9 ps setup at SS and -26.6 ps hold at FF after the global route, estimated wires (-369.1 ps after T4's tree) | T7 |
+| Core clock, top | 900 MHz (1.111 ns) | -56.5 ps setup at SS and -20.4 ps hold at FF, routed and extracted by the sign-off run; flat across both levels -166.5 ps setup at SS, -19.7 ps hold at FF | T9 |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
 | Channels between slices | at most 12 um | 12 um | T2 |
-| SLVT share | at most 35% of cells | slice 17.1% routed (SLVT clock tree) | S12 |
+| SLVT share | at most 35% of cells | slice 17.1%, top 13.0% routed | S12, T9 |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | slice alone: 253.3 ps and 78.2 ps at SS, 165.0 ps and 52.2 ps at FF; top: slice pins at 295 to 300 ps, top registers 524 to 697 ps at SS (estimated wires); flat not measured | S12, T7 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%, top not measured | S12 |
-| DRC | no class of error beyond a stock block's | slice: no error beyond the deck's stock markers, no router marker; top not detailed-routed | S12 |
-| Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T7 |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 587.7 ps and 113.0 ps (skew missed), TT 479.5 and 85.7 ps, FF 421.8 and 70.3 ps, over every register and macro clock pin of both levels | T9 with S12 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 8.61% on VDD, 7.69% on VSS from a 43.2 um bump array (missed) | S12, T9 |
+| DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers; top 12 router markers and 14 deck errors, all on the double-width clock trunk | S12, T9 |
+| Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T9 |
 
 ## Using the repository
 
@@ -105,17 +103,12 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-- The top's detailed route, GDS and sign-off run. The global route has had
-  no overflow since T5. A probe of T7's detailed route left 23,362 markers
-  after its first pass (49 minutes at ten threads; T4: 25,144 after 147
-  minutes), mostly on M2 and M3 in the spine (`runs/top_routing.rst`).
-- Top timing after the global route (T7, estimated wires): the ingress
-  into the slices and the dispatch skid words miss by up to 74 ps at SS, and
-  hold by 27 ps at FF before the detailed route.
-- Insertion and skew across both levels: the new trunk reaches the slice
-  pins about 300 ps after its first repeater, and the slice's tree adds 175
-  to 253 ps (S12), so the slices' registers would sit at 470 to 554 ps
-  against 595 ps. The top's registers spread from 524 to 697 ps (T7,
-  estimated wires), which alone breaks both limits: the top's register tree
-  is too slow and too wide (*Top clock tree* in `runs/`).
+- Top hold at FF (-20.4 ps on the engine return port registers) and setup at
+  SS (-56.5 ps in the return crossbar). The flow repairs hold with both
+  corners loaded, where these misses do not show.
+- Flat skew at SS, 113.0 ps against 100 ps, with 587.7 ps of insertion.
+- Top IR drop, 8.61% against 2%, worst under slice 0.
+- The double-width rule on the clock trunk leaves 12 router markers and 14
+  deck errors on M4, M5 and M7.
+- Slew on the engine return port registers of engine 11 (369.9 ps).
 - The late change (saturating counters) is not started.
