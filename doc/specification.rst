@@ -1129,16 +1129,22 @@ The grid that follows is:
 ========  ========================================  ===============
 Layer     Straps (each supply)                      Pitch
 ========  ========================================  ===============
-M7        1.0 um, VDD and VSS 0.2 um apart          5.4 um
+M7        two of 0.608 um, in a group of four       5.4 um
+          (VDD, VSS, VDD, VSS) 0.2 um apart
 M8, M9    2.0 um, the widest the layer allows       5.4 um
 ========  ========================================  ===============
 
-The slices stand 135.216 um apart, 0.216 um off a whole number of 5.4 um
-pitches, so one M7 pair straddles the middle of every slice within 0.4 um. With
-M7 pairs every 10.8 um and M8 and M9 straps of 1.6 um every 21.6 um, run T9
-dropped 8.6% under slice 0. The new grid, drawn on T9's layout with T9's
-power, dropped 1.7% (VDD, a trial outside the flow). The result of record is
-the sign-off run in the run table.
+M7 straps may be at most 0.64 um wide and no even multiple of 32 nm, so
+0.608 um is the widest that the deck accepts. The slices stand 135.216 um
+apart, 0.216 um off a whole number of 5.4 um pitches, so the middle of one M7
+group lies within 0.4 um of the middle of every slice, and each supply has a
+strap edge 0.1 um from it and a second strap 1.5 um away. With M7 pairs every
+10.8 um and M8 and M9 straps of 1.6 um every 21.6 um, run T9 dropped 8.6%
+under slice 0. The present grid, drawn on T9's layout with T9's power, dropped
+1.80% (VDD, a trial outside the flow, pessimistic because the generator drew
+only half of the M8 and M9 straps on that layout). One 0.608 um pair in the
+same trial dropped 2.30%. The result of record is the sign-off run in the run
+table.
 
 The chip feeds the block from flip-chip bumps over it. We take a square array
 at a 43.2 um pitch (eight strap pitches), with VDD and VSS alternating like a

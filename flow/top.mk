@@ -101,7 +101,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_1_global_place.odb flow/scripts/top_det
 # Clock tree, scan chains along its leaves, then setup and hold repair
 .PHONY: cts-top route-top final-top
 cts-top: $(TOP_BUILD)/4_cts.odb
-route-top: $(TOP_BUILD)/5_2_route.odb
+route-top: $(TOP_BUILD)/5_3_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
 
 $(TOP_BUILD)/4_1_cts.odb: export SLICE_CLOCK_LATENCY = build/dispatcher_slice/6_clock_latency.txt
@@ -155,9 +155,14 @@ $(TOP_BUILD)/5_2_route.odb: export ROUTE_GUIDES = 5_1_hold.odb
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_hold.odb flow/scripts/detail_route.tcl
 	$(call TOP_STAGE,5_2_route,detail_route.tcl)
 
+# Threshold-voltage swaps for the last setup and hold misses, on extracted wires, with no new routing
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/route_eco.tcl $(TOP_SDC_FILES)
+	$(call TOP_STAGE,5_3_eco,route_eco.tcl)
+
 # Fill, final database, netlist, DEF and extracted timing
 $(TOP_BUILD)/6_final.odb: export FINAL_KEEP_MARKERS = 1
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
+$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_3_eco
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
 	$(call TOP_STAGE,6_final,final.tcl)
 
 # GDS, merged with the slice's own GDS

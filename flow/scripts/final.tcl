@@ -2,7 +2,11 @@
 
 set corners {slow fast}
 source flow/scripts/load.tcl
-read_db $build/5_2_route.odb
+set routed 5_2_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed $::env(ROUTED_STAGE)
+}
+read_db $build/$routed.odb
 restrict_cells
 set block [ord::get_db_block]
 
@@ -28,7 +32,7 @@ foreach net [$block getNets] {
     incr open
   }
 }
-set report [open $build/reports/5_2_route_drc.rpt]
+set report [open $build/reports/${routed}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "Final: $open signal nets without a wire, $markers router markers"

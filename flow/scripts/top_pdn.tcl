@@ -17,15 +17,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each slice draws about 60 mW through its M6 straps, four times the die's mean density, and sign-off
 # feeds that current into each strap at its middle. With M7 pairs every 10.8 um and M8 and M9 straps of
 # 1.6 um every 21.6 um the drop reached 8.6% under slice 0 (run T9). M8 and M9 now fill their pitch with
-# straps at the layer's widest (2 um), and M7 pairs of 1 um straps come every 5.4 um, placed so that a
-# pair straddles the middle of every slice within 0.4 um (the slices stand 135.216 um apart, which is
-# 0.216 um off a whole number of pitches). A trial on run T9's layout put the worst drop at 1.7%.
+# straps at the layer's widest (2 um). M7 straps may be at most 0.64 um wide and no even multiple of
+# 32 nm, so they are 0.608 um, in groups of four (VDD, VSS, VDD, VSS) every 5.4 um. A group's middle
+# lies within 0.4 um of every slice's middle (the slices stand 135.216 um apart, which is 0.216 um off
+# a whole number of pitches), so each supply has a strap edge 0.1 um from it and a second strap 1.5 um
+# away. Trials on run T9's layout put the worst drop at 1.80% for this group, 2.30% for one 0.608 um
+# pair and 1.70% for the 1.0 um pair of run T10, which the deck rejected.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 1.0 -spacing 0.2 -pitch 5.4 -offset 1.83
+add_pdn_stripe -grid top -layer M7 -width 0.608 -spacing 0.2 -pitch 5.4 -offset 1.414
+add_pdn_stripe -grid top -layer M7 -width 0.608 -spacing 0.2 -pitch 5.4 -offset 3.03
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
 

@@ -27,7 +27,20 @@ if {$::env(SLICE_SPEF) ne ""} {
 }
 
 file mkdir $views
-write_timing_model -library_name dispatcher_slice_$corner -cell_name dispatcher_slice $views/dispatcher_slice.$corner.lib
+set view $views/dispatcher_slice.$corner.lib
+write_timing_model -library_name dispatcher_slice_$corner -cell_name dispatcher_slice $view
+
+# Input slew limit
+# write_timing_model gives the slice's inputs no slew limit, so the top's repair left a 1.19 ns ramp on
+# a slice input at the end of a 300 um wire (run T10, pb_in_desc[97] into slice 1, 395 ps of wire).
+# Every input gets the 320 ps limit of the cells behind it.
+set file [open $view]
+set text [read $file]
+close $file
+set limited [regsub -all {direction : input;} $text "direction : input;\n      max_transition : 320.0;"]
+set file [open $view w]
+puts -nonewline $file $limited
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/dispatcher_slice.lef
 }
