@@ -304,7 +304,25 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers, 202 deck errors (M7 straps too wide)
      - IR 1.40% VDD, 1.65% VSS
+   * - T11
+     - top
+     - placement, global route and hold stage, new M7 straps, slice input slew limit, on S12
+     - -8.7 (placement), -108.6 (global route; flow constraints, scan inputs timed)
+     - -16.6 (placement), -2,044 (global route)
+     - -2.3 (global route)
+     - 0
+     - not detailed-routed
+     - 111,512 um2 of placed area, 59%, before 1,690 hold buffers
+   * - T11
+     - top
+     - detailed route stopped twice by the memory limit
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 18 router markers after pass 5 (13 on M7)
+     - killed at 46 minutes beside a trial, then at 2 h 22 min (49.0 GB) in pass 6
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9, T10), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9, T10) and *Top power grid* (T9, T10).
+*Sign-off runs* (S8, S10, S12, T9, T10), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T11) and *Top power grid* (T9 to T11).

@@ -78,3 +78,30 @@ The sign-off run of T10 on this grid dropped 1.40% on VDD and 1.65% on VSS
 The deck then found the 1.0 um M7 straps too wide (M7.W.2, at most 640 nm,
 202 markers in T10's GDS). The grid generator and the router did not flag
 them. The next grid needs M7 straps of 0.64 um or less.
+
+Run T11: M7 straps the deck accepts
+-----------------------------------
+
+The deck bounds M7 twice: at most 640 nm wide (M7.W.2), and no width that is
+an even multiple of 32 nm (M7.W.3), which rules out 640 nm itself. The widest
+legal strap is 608 nm. The same kind of trial, on T9's layout with T9's power
+and the VDD bumps, compared three arrangements of it:
+
+=====  ============================================================  =========
+Trial  M7 straps (M8 and M9 as in J)                                 VDD drop
+=====  ============================================================  =========
+J      1.0 um pair every 5.4 um (run T10)                            1.70%
+L      0.608 um pair every 5.4 um                                    2.30%
+M      two 0.608 um pairs every 5.4 um, 2.7 um apart                 1.98%
+N      0.608 um straps VDD, VSS, VDD, VSS, 0.2 um apart, every       1.80%
+       5.4 um, the group centred where J's pair was
+=====  ============================================================  =========
+
+A narrow pair has fewer cuts down to the slices' M6 straps and up to M8, and
+the edge of each of its straps lies 0.2 um further from the middle of a
+slice. Group N puts an edge of each supply 0.1 um from the group's
+middle and a second strap of each within 1.5 um, and came closest to J.
+Trial O, a single pair 0.064 um apart, stopped in the grid generator
+(PDN-0108) and gave no figure. N is the grid from run T11 on. Its straps take
+3.0 um of every 5.4 um of M7 (56% of the tracks, 41% in T10). The bump feed
+points stand on M9 and did not change.

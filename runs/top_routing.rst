@@ -363,3 +363,98 @@ buffer into slice 1, where the slice's own hold buffer ``hold4365`` shows
 584.9 ps at SS on the boundary net. That figure is far beyond what the net's
 64 fF should give and was not analysed before this revision either. T10's
 sign-off run had not ended when this revision was made.
+
+Run T11: slice input slew, narrow M7 straps, flavour swaps on the routed top
+----------------------------------------------------------------------------
+
+T10's worst sign-off path ran from ``pb_in_desc[97]`` through one BUFx4 input
+buffer into slice 1, 233 um north across the south row and the spine. Sign-off
+put 395 ps and a 1.19 ns ramp on that one net. Neither the flow nor sign-off
+flagged the ramp, because the slice's Liberty view gave its inputs no slew
+limit (``write_timing_model`` leaves it out), and the global route stage's
+design-wide limit came only after placement had fixed the buffering. The views
+now give every slice input the cells' 320 ps limit
+(``flow/scripts/top_slice_views.tcl``). Placement then buffered those wires:
+
+.. code-block:: text
+
+   3_place   T10: worst slack max -446.7, tns max -12712.7 (flow constraints)
+   3_place   T11: worst slack max   -8.7, tns max    -16.6
+   5_1_grt   T10: worst slack max -407.8, worst slack min -4.8
+   5_1_grt   T11: worst slack max -108.6, tns max -2044.0, worst slack min -2.3
+   5_1_grt   T11: Clock: slice registers at 633.1 ps, top registers at 686.6 ps with 2 delay buffers, 0 now
+   5_1_hold  T11: Found 661 endpoints with hold violations. Inserted 1690 hold buffers. (T10: 651, 1702)
+
+The grid's M7 straps are the 0.608 um groups of *Top power grid*. The global
+route left three slice scan inputs over the limit (``u_slice6/scan_in[1:3]``,
+up to 596 ps): each is one 240 um wire from a buffer in the middle of the
+spine, laid on M2 along the south row's pin edge, which the placement estimate
+had timed as short enough. They were not repaired before the detailed route.
+
+The first detailed route of T11 was killed by the kernel's out-of-memory
+handler 46 minutes in (34.5 GB at that point), because a trial of a post-route
+repair on the slice ran beside it and grew to about 15 GB. The second ran
+alone at twelve threads and reached 18 markers, but its first stubborn-tiles
+pass grew past the machine's memory and the kernel stopped it again:
+
+.. code-block:: text
+
+   pass 0   21,429 markers   52 minutes 20 s (T10: 18,831 in 49 minutes 57 s)
+   pass 1    2,800 markers   53 minutes 42 s (T10: 2,600)
+   pass 2    2,137 markers   (T10: 1,830)
+   pass 3       54 markers
+   pass 4       18 markers   M7: 8 spacing, 5 short; M3 to M6: 5
+   pass 5       18 markers
+   pass 6   killed at 50%, 49.0 GB resident (T10's whole route peaked at 43.9 GB)
+   8,514 s elapsed
+
+Most of the markers left lie on M7, where the grid's straps now take 56% of
+the tracks (41% in T10). A third route was started with 24 GB of swap space
+added on the build disk, so that the stubborn passes can run past the memory
+without being stopped; its result is recorded with the run that follows.
+
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T10's hold misses at FF (-19.9 ps, 19 endpoints) appeared only after the
+detailed route. Two kinds of post-route repair were tried on T10's routed
+database and on S12's, outside the flow:
+
+.. code-block:: text
+
+   repair in an incremental global route, then the detailed route (T10)
+     extracted: worst slack min -13.0 ps; 18 hold buffers, 75 cells resized
+     detailed route: 803,789 guides, 364,734 markers at 10% of pass 0 (every net routed again), stopped
+   the same with the guides of unchanged nets removed (S12, hold margin 12 ps for a test)
+     45 hold buffers, 96 nets to route; 938 guides, 427,548 markers at 30% of pass 0, 14.9 GB, stopped
+   setup repair by the resizer on the routed database
+     RSZ-0074 (global route tree) and signal 11 in GlobalRouter::addDirtyNet from a swap
+
+The router did not keep the existing wires of the other nets in either form,
+and the resizer's moves need a global route that a session on a routed
+database does not have. What the flow keeps is the part that needs no new
+wire: ``flow/scripts/route_eco.tcl`` (stage ``5_3_eco``) extracts the routed
+top, makes every cell on a hold path under 10 ps one flavour slower (SL to L,
+L to R) where its outputs keep 40 ps of setup slack, then every cell on a
+setup path under 5 ps one flavour faster where its outputs keep 15 ps of hold
+slack. The kit's flavours of a cell share one outline and pin shapes, and the
+stage stops with an error if any cell moved or changed its outline. On T10's
+routed database, with T10's final parasitics:
+
+.. code-block:: text
+
+   Before swaps   worst slack min -13.0, tns min -21.9 (flow constraints, all corners)
+   Hold round 1: 33 endpoints under 10 ps, 113 cells swapped
+   Hold round 2: 7 endpoints under 10 ps, 9 cells swapped
+   Hold round 3: 2 endpoints under 10 ps, 4 cells swapped
+   Hold round 4: 1 endpoints under 10 ps, 0 cells swapped
+   Setup round 1: 30 endpoints under 5 ps, 109 cells swapped
+   After swaps    worst slack min -3.1 (u_engine_credit.product_low_q[130]_reg/SI at FF), tns max -1370.4 -> -1230.5
+
+Within the session, timing after a swap read paths 4.8 ns late, because the
+swapped cells' nets lost their parasitics; a new session on the saved database
+read -241.7 ps, the flow constraints' scan input path. The stage therefore
+decides each round's swaps before making any and reads the parasitics again
+after them. The worst setup figure is a scan input path that the flow's
+constraints time in the functional mode and sign-off does not, and swaps leave
+it alone.

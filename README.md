@@ -12,8 +12,8 @@ return crossbars, the engine credit and load counters and the APB registers.
 
 ![Placed top](doc/images/dispatcher_placed.png)
 
-The picture is the placement density of the top after run T7 (drawn by
-`flow/scripts/top_image.tcl` at 800 pixels): eight slices in two rows of four
+The picture is the placement density of the top after run T11 (drawn by
+`flow/scripts/top_image.tcl` at 1200 pixels): eight slices in two rows of four
 with their pin edges facing the spine, the crossbars, credit counters and
 register file in the spine between them, and the band of engine return port
 registers under the north row.
@@ -30,7 +30,12 @@ with no marker and was streamed to GDS. Its sign-off run passes IR drop (1.65%
 at worst) and the APB structure check, and still misses setup and hold by up
 to 61 ps and 20 ps, slew at two pins and clock slew at TT. Its clock came out
 later than T9's, which fails the flat insertion limit at SS, and the deck
-finds its 1.0 um M7 power straps wider than the kit's 640 nm.
+finds its 1.0 um M7 power straps wider than the kit's 640 nm. Run T11 has
+legal 0.608 um straps, slice views that limit input slew (its placement
+closed at -8.7 ps against T10's -446.7 ps) and a stage that swaps cell
+flavours on the routed top for the last hold and setup misses. Its detailed
+route has not finished: twice the machine's memory limit stopped it, the
+second time with 18 markers left.
 
 ## Targets and results
 
