@@ -1102,6 +1102,11 @@ its real share. The longest top path is the dispatch crossbar, from a skid
 head at one end of the spine to an engine output register at the other, about
 330 um.
 
+The slice's timing views give every input the 320 ps slew limit of the cells
+behind it, which the view writer leaves out. Without it the top's placement
+left an input wire of 233 um on one small buffer, with a 1.19 ns ramp at the
+slice pin that no check flagged (run T10).
+
 ``slice_id`` is the exception. The top ties it to the slice's number, so it
 never changes, and the slice bounds it at one cycle with no hold check. With
 a 400 ps budget and a zero minimum it was padded for hold with three buffers

@@ -413,6 +413,28 @@ the tracks (41% in T10). A third route was started with 24 GB of swap space
 added on the build disk, so that the stubborn passes can run past the memory
 without being stopped; its result is recorded with the run that follows.
 
+T10's later clock
+~~~~~~~~~~~~~~~~~
+
+The 32 ps by which T10's clock came out later than T9's at SS lie in the
+three legs of the trunk, from the clock port's buffer to the spine's middle.
+The sign-off timing of both runs reads, at SS:
+
+.. code-block:: text
+
+   stage           T9 delay   T10 delay   load T9 / T10 (fF)
+   clock_trunk_1   59.6 ps    66.0 ps     16.3 / 16.4
+   clock_trunk_2   57.1 ps    66.8 ps     23.0 / 21.7
+   clock_trunk_3   66.9 ps    82.8 ps     40.1 / 42.4
+   arrival at clock_trunk_3   258.3 ps    290.0 ps
+
+The loads barely changed, so the legs' wires are slower. T9's wide rule
+doubled the width on M4 to M7. T10's triples M4, M6 and M7 and leaves M5 at
+its default, so any part of a leg on M5 has half T9's width. That is the
+likely cause, but which layers the legs took in each run was not compared
+before this revision. T11 keeps T10's rule, so its clock is expected to come
+out as late.
+
 Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
