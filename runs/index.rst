@@ -322,6 +322,15 @@ detailed routing, and the table says so.
      - 0
      - 18 router markers after pass 5 (13 on M7)
      - killed at 46 minutes beside a trial, then at 2 h 22 min (49.0 GB) in pass 6
+   * - T11
+     - top
+     - routed (0 markers, with swap space), flavour swaps, final, GDS
+     - -82.1 (flow constraints, scan output)
+     - -293.7 (flow constraints)
+     - +6.7 (flow constraints, slow and fast)
+     - 0
+     - 0 router markers
+     - 111,635 um2, 59%; 29 pins over the slew limit at SS
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),

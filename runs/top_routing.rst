@@ -410,8 +410,16 @@ pass grew past the machine's memory and the kernel stopped it again:
 
 Most of the markers left lie on M7, where the grid's straps now take 56% of
 the tracks (41% in T10). A third route was started with 24 GB of swap space
-added on the build disk, so that the stubborn passes can run past the memory
-without being stopped; its result is recorded with the run that follows.
+added on the build disk (by hand, outside the repository), so that the
+stubborn passes could run past the memory without being stopped. It repeated
+the second pass for pass, and its first stubborn pass, which used up to 6 GB
+of the swap and took 21 minutes 55 s, left no marker:
+
+.. code-block:: text
+
+   pass 6    0 markers   47.7 GB peak in the router's own count, 48.9 GB resident
+   9,038 s elapsed (T10: 8,405 s)
+   Design area 111635 um^2 59% utilization.
 
 T10's later clock
 ~~~~~~~~~~~~~~~~~
@@ -480,3 +488,29 @@ decides each round's swaps before making any and reads the parasitics again
 after them. The worst setup figure is a scan input path that the flow's
 constraints time in the functional mode and sign-off does not, and swaps leave
 it alone.
+
+Run T11 after the route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flavour-swap stage and the final stage on T11's routed top, with the
+flow's constraints (which time the scan ports in the functional mode):
+
+.. code-block:: text
+
+   5_3_eco   Before swaps  worst slack max -127.2, tns max -1425.3, worst slack min 4.3
+   5_3_eco   Hold rounds 1 to 3: 43, 3 and 12 endpoints under 10 ps; 192 cells made slower
+   5_3_eco   Setup round 1: 29 endpoints under 5 ps; 98 cells made faster
+   5_3_eco   After swaps   worst slack max -124.4, tns max -748.0, worst slack min 10.3
+   6_final   Final: 0 signal nets without a wire, 0 router markers
+   6_final   worst slack max -82.1 (scan_out[30]), tns max -293.7, worst slack min 6.7
+   6_final   29 pins over the 320 ps slew limit at SS, worst u_slice6/scan_in[3] at 420.3 ps
+   6_final   Clock: mean register arrival 597.8 ps after the clock pin
+
+Hold before the swaps was already positive on extracted wires (T10: -13.0 ps),
+and every reported setup miss is a scan port. Now that the slice views carry
+the slew limit, the slice inputs at the end of long wires show up: the three
+scan inputs of slice 6 named above and a few descriptor inputs of slices 2, 4
+and 6, between 320 and 352 ps. T11 was streamed to GDS. Neither the sign-off
+command nor the project's flat checks had been run on it when this revision
+was made, so the open items still carry T10's figures.
+

@@ -34,8 +34,11 @@ finds its 1.0 um M7 power straps wider than the kit's 640 nm. Run T11 has
 legal 0.608 um straps, slice views that limit input slew (its placement
 closed at -8.7 ps against T10's -446.7 ps) and a stage that swaps cell
 flavours on the routed top for the last hold and setup misses. Its detailed
-route has not finished: twice the machine's memory limit stopped it, the
-second time with 18 markers left.
+route was stopped twice by the machine's memory limit and then ended with no
+marker once swap space was added. It is streamed to GDS, with hold at +6.7 ps
+and setup missed only on scan ports in the flow's own final report, and 29
+slice inputs and buffers over the slew limit. Its sign-off run has not been
+made yet, so the figures below and the open items are still T10's.
 
 ## Targets and results
 
