@@ -510,7 +510,23 @@ Hold before the swaps was already positive on extracted wires (T10: -13.0 ps),
 and every reported setup miss is a scan port. Now that the slice views carry
 the slew limit, the slice inputs at the end of long wires show up: the three
 scan inputs of slice 6 named above and a few descriptor inputs of slices 2, 4
-and 6, between 320 and 352 ps. T11 was streamed to GDS. Neither the sign-off
-command nor the project's flat checks had been run on it when this revision
-was made, so the open items still carry T10's figures.
+and 6, between 320 and 352 ps. T11 was streamed to GDS.
+
+A partial sign-off run on T11 (``signoff run --only slack,clocks,electrical``)
+gave:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.003424 ns (at least 0), eng_ret_data[431] to
+              u_return_xbar.gen_engine[13].port_data_q[15]_reg/D; 3 of 20477 endpoints miss, by 0.005383 ns in all
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 29 pins over; worst u_slice6/scan_in[3] 0.4203 ns (at most 0.32)
+         fail slew/func/TT: 4 pins over; fail slew/func/FF: 4 pins over (the same in shift)
+
+Hold is met at every corner in both modes (T10: -19.9 ps at FF), and setup
+misses by 3.4 ps on three engine return inputs (T10: -61.0 ps). The clocks
+check had not ended when this revision was made, and the whole sign-off run,
+IR drop, the deck and the flat checks were not run on T11, so those open
+items still carry T10's figures.
 

@@ -37,8 +37,10 @@ flavours on the routed top for the last hold and setup misses. Its detailed
 route was stopped twice by the machine's memory limit and then ended with no
 marker once swap space was added. It is streamed to GDS, with hold at +6.7 ps
 and setup missed only on scan ports in the flow's own final report, and 29
-slice inputs and buffers over the slew limit. Its sign-off run has not been
-made yet, so the figures below and the open items are still T10's.
+slice inputs and buffers over the slew limit. A partial sign-off run on
+T11 meets hold at every corner and misses setup by 3.4 ps on three engine
+return inputs (T10: -61.0 ps and -19.9 ps), with 29 slew misses. Its whole
+sign-off run has not been made, so the other figures below are still T10's.
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | -61.0 ps setup at SS (41 endpoints, slice 1 inputs) and -19.9 ps hold at FF (19 endpoints), routed and extracted by the sign-off run; flat across both levels -250.9 ps setup at SS, -19.9 ps hold at FF | T10 |
+| Core clock, top | 900 MHz (1.111 ns) | T11 (partial sign-off run): -3.4 ps setup at SS on 3 endpoints, hold met at every corner. T10: -61.0 ps setup at SS (41 endpoints, slice 1 inputs) and -19.9 ps hold at FF (19 endpoints), routed and extracted by the sign-off run; flat across both levels -250.9 ps setup at SS, -19.9 ps hold at FF | T11, T10 |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
