@@ -526,7 +526,9 @@ gave:
 
 Hold is met at every corner in both modes (T10: -19.9 ps at FF), and setup
 misses by 3.4 ps on three engine return inputs (T10: -61.0 ps). The clocks
-check had not ended when this revision was made, and the whole sign-off run,
+check then failed on clock pin slew at TT, 67.0 ps against 60 on 10 of 9,272
+pins (worst ``gen_column[3].status_clear_q[9]_reg/CLK``; T10: 63.7 ps on 4),
+and passed its other 14 items. The whole sign-off run,
 IR drop, the deck and the flat checks were not run on T11, so those open
 items still carry T10's figures.
 
