@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_port_mdesc_per_s"
 min = 600
+
+# Outline at RTL freeze: 1.6:1 die around two rows of four slices with 12 um channels, 553.8 x 346.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 192000

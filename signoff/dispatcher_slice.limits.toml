@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: cells and macros at 52% utilization, 123.4 x 101.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 12600
