@@ -663,14 +663,15 @@ is ignored without an error. An access while the core is in reset ends with
      - RO
      - 0
      - [8:0] reorder occupancy, [17:9] quarantined count, [23:18] table
-       occupancy, [24] spare status (0 in the base)
+       occupancy, [24] spare status (0 in the base, meter saturated in the
+       late-change revision)
    * - 0x110 + 0x20p
      - ``SLICE_CLEAR[p]``
      - W1C
      - 0
      - Writing 1 clears: [0] ``RETURN_DROPS``, [1] ``TIMEOUTS``, [2]
        ``PROMO_REFUSED``, [3] ``LATE_RETURNS``, [4] ``BADTAG_VALID``, [5]
-       spare status. Reads 0.
+       spare status (meter saturated in the late-change revision). Reads 0.
    * - 0x114 + 0x20p
      - ``SLICE_FLUSH[p]``
      - WO

@@ -1274,3 +1274,35 @@ scan chain, and its reset reaches it through the clock gate's enable like any
 other gated register. The
 change is proven equivalent to the patched RTL and signed off again at the
 same targets.
+
+Behaviour of the late-change revision
+-------------------------------------
+
+In S3 each row adds the descriptor's length to the selected counter as before.
+When the 32-bit sum carries out, the counter takes 0xFFFFFFFF instead of the
+wrapped sum, and the saturated value is what S4 writes back and forwards. A
+sum of exactly 0xFFFFFFFF is not a saturation. Once a counter holds
+0xFFFFFFFF, every later add to it in that epoch saturates again.
+
+The meter-saturated bit is set by the clock edge that ends S3 of a live update
+(one of the current epoch) whose add carries out in any of the four rows. So
+it reads 1 from the cycle in which that update is in S4, and never earlier.
+It stays set until one of these clears it:
+
+* ``status_spare_clear`` high at a clock edge, which software raises by
+  writing 1 to bit 5 of ``SLICE_CLEAR``;
+* the core reset.
+
+A clear and a saturating add at the same edge leave the bit set, so no
+saturation goes unreported. The epoch pulse does not touch the bit. Counters
+of the new epoch start from zero, and the bit keeps recording that a counter
+of an earlier epoch saturated until software clears it.
+
+The slice drives the bit on ``status_spare``, and the top returns it as bit 24
+of ``SLICE_STATE``. A write of 1 to bit 5 of ``SLICE_CLEAR`` reaches the slice
+through the same two registers as the other clear bits, so a read that follows
+the write's APB completion already sees the cleared bit.
+
+To reach saturation in a test, one flow of maximum-length descriptors (16,383
+bytes) needs 262,161 descriptors in one epoch, which at one descriptor a cycle
+is about 0.3 ms of simulated time.
