@@ -185,3 +185,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb build/dispatcher_slice/6_fina
 .PHONY: bumps
 bumps: $(TOP_BUILD)/2_2_pdn.odb flow/scripts/bump_sources.tcl
 	$(call TOP_STAGE,bumps,bump_sources.tcl)
+
+# README picture of the routed top, from its GDS
+doc/images/dispatcher_routed.png: $(TOP_BUILD)/6_final.gds flow/scripts/gds_image.py
+	klayout -zz -r flow/scripts/gds_image.py -rd gds=$(TOP_BUILD)/6_final.gds \
+		-rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef -rd png=$@

@@ -367,9 +367,9 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers, no judged deck error
      - IR 1.59% VDD, 1.53% VSS at 507.1 mW; port skew 64.7 ps at SS
-   * - T12
+   * - T12b
      - top
-     - swap and final stages again without clock cells, sign-off run, SIGNOFF FAIL
+     - T12's routed top, swap and final stages again without clock cells, sign-off run, SIGNOFF FAIL
      - -14.3 (func); flat func -47.1
      - -14.3 (func); flat func -251.8
      - -3.2 (FF, 16 endpoints); flat -14.3 (FF)
@@ -379,4 +379,6 @@ detailed routing, and the table says so.
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9 to T12), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12) and *Top power grid* (T9 to T11).
+*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11).
+
+*Routing fixes* traces every congestion and pin-access fix of both levels, from S7 to T12, to its figures before and after.

@@ -426,7 +426,8 @@ stage now leaves clock cells alone (``dbd5c8e``).
 
 The swap and final stages were then run again on T12's routed database with
 clock cells left alone (``dbd5c8e``, *Top global route*), and the whole
-sign-off run repeated. This is the run that ``runs/signoff.csv`` holds:
+sign-off run repeated. This run, T12b in the run table, is the one that
+``runs/signoff.csv`` holds:
 
 .. code-block:: text
 

@@ -166,6 +166,14 @@ the register branch again with its own estimates
 (``flow/scripts/register_branch.tcl``). Not measured in T6: the flat
 insertion and skew, which need a routed top.
 
+The commit message of ``67860da`` gives the top's registers about 75 ps ahead
+of the slices' registers after T6's route; the run's report gives them about
+80 ps behind on the mean (747.9 ps against 666.6 ps in late arrival). The same
+message gives a trial of the new balance at the tree stage on T6's placement,
+with one delay buffer and the top's registers at 780.8 ps against 774.1 ps.
+That figure is unconfirmed, because no log of the trial was kept and this
+record does not give it.
+
 Run T7: the top on the SLVT slice
 ---------------------------------
 
@@ -237,6 +245,23 @@ The functional worst paths are ``u_slice1/pb_in_valid`` and the dispatch
 skid words of slice 4. Hold misses by up to 26.6 ps at
 FF on the return crossbar's port registers of engines 12 and 13, before the
 detailed route and its repair.
+
+The commit message of ``69b6ea6`` was written from T7's first timing, with
+both corners loaded and the arrivals taken half way between the late arrival
+at SS and the early arrival at FF. Timed at SS alone, as above:
+
+* The commit message of ``69b6ea6`` gives -68.4 ps of functional setup at SS;
+  the run's report gives -73.9 ps (TNS -2,070.6 ps).
+* The commit message of ``69b6ea6`` gives the slice pins at 313 to 318 ps
+  after the first trunk repeater; the run's report gives 295.2 to 300.4 ps.
+* The commit message of ``69b6ea6`` gives the top's registers at 424 to
+  580 ps, within 595 ps; the run's report gives 523.8 to 696.5 ps, past it.
+* The message's flat skew of about 156 ps is unconfirmed. T7 was not routed,
+  so the flat check never ran on it, and the record gives only the spread of
+  the top's own registers (173 ps).
+
+Its hold figure (-26.6 ps at FF) and the global route without overflow agree
+with the record.
 
 Run T8: an H-tree for the register branch
 -----------------------------------------

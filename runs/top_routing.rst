@@ -643,7 +643,7 @@ in this run. Their cost shows in the sign-off run's port skew (*Sign-off
 runs*).
 
 With clock cells left out (``dbd5c8e``), the swap and final stages were run
-again on T12's routed database:
+again on T12's routed database, which makes run T12b:
 
 .. code-block:: text
 

@@ -10,26 +10,29 @@ levels: the hardened slice `dispatcher_slice`, placed once per port with six
 128x64 register-file macros, and the top `dispatcher` with the dispatch and
 return crossbars, the engine credit and load counters and the APB registers.
 
-![Placed top](doc/images/dispatcher_placed.png)
+![Routed top of run T12b](doc/images/dispatcher_routed.png)
 
-The picture is the placement density of the top after run T11 (drawn by
-`flow/scripts/top_image.tcl` at 1200 pixels): eight slices in two rows of four
-with their pin edges facing the spine, the crossbars, credit counters and
-register file in the spine between them, and the band of engine return port
-registers under the north row.
+The picture is the routed top of run T12b, drawn from its final GDS by
+`flow/scripts/gds_image.py`. The eight slices (dark) stand in two rows of
+four with their pin edges facing the spine, and each holds its six
+register-file macros (grey) along the far edge. The top's own M6 wires (blue)
+fill the spine, and its M7 wires (orange) cross the slices to the engine ports
+on the north edge and the packet-buffer ports on the south edge. Power straps
+are left out.
 
 **The design is not signed off.** The slice is signed off. Its whole
 sign-off run on the routed slice of run S12 gives SIGNOFF PASS, and the
 project's own checks pass on it alone. The top's latest whole sign-off run,
-on run T12, gives SIGNOFF FAIL with two checks open (the third failure is a
-pending row that had nothing left under it and is removed). It passes the
-deck, routing, LVS, IR drop (1.59% at worst) and every slew and capacitance
-limit. It misses setup by 14.3 ps on one engine credit input, hold at FF by
-3.2 ps on 16 status clear inputs of the slices, and clock pin slew at TT
-(64.6 ps against 60) on 10 pins. The project's flat checks on T12 miss the
+on run T12b (T12's routed top after its swap and final stages were run again
+without clock cells), gives SIGNOFF FAIL with two checks open (the third
+failure is a pending row that had nothing left under it and is removed). It
+passes the deck, routing, LVS, IR drop (1.59% at worst) and every slew and
+capacitance limit. It misses setup by 14.3 ps on one engine credit input,
+hold at FF by 3.2 ps on 16 status clear inputs of the slices, and clock pin
+slew at TT (64.6 ps against 60) on 10 pins. The project's flat checks on T12b miss the
 insertion limit (621.3 ps at SS) and the skew limit (116.2 ps at SS), and
 flat setup and hold. These misses stand in `signoff/pending` with their
-figures. The scan shift simulation of all 37 top chains passes on T12.
+figures. The scan shift simulation of all 37 top chains passes on T12b.
 
 ## Targets and results
 
@@ -43,18 +46,18 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | -14.3 ps setup at SS on 1 of 20,477 endpoints (an engine credit input), -3.2 ps hold at FF on 16 endpoints, routed and extracted by the sign-off run; flat across both levels -47.1 ps setup at SS, -14.3 ps hold at FF (T11: -12.1 ps setup, +6.7 ps hold in sign-off) | T12 |
+| Core clock, top | 900 MHz (1.111 ns) | -14.3 ps setup at SS on 1 of 20,477 endpoints (an engine credit input), -3.2 ps hold at FF on 16 endpoints, routed and extracted by the sign-off run; flat across both levels -47.1 ps setup at SS, -14.3 ps hold at FF (T11: -12.1 ps setup, +6.7 ps hold in sign-off) | T12b |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
 | Channels between slices | at most 12 um | 12 um | T2 |
-| SLVT share | at most 35% of cells | slice 17.1%, top 12.0% of 64,840 cells routed | S12, T12 |
+| SLVT share | at most 35% of cells | slice 17.1%, top 12.0% of 64,840 cells routed | S12, T12b |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 621.3 and 116.2 ps (both missed), TT 520.2 and 99.4 ps, FF 467.2 and 89.6 ps, over every register and macro clock pin of both levels (T11: 602.2 and 93.7 ps at SS) | T12 with S12 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507 mW from a 43.2 um bump array | S12, T12 |
-| DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12 |
-| Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T9 |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 621.3 and 116.2 ps (both missed), TT 520.2 and 99.4 ps, FF 467.2 and 89.6 ps, over every register and macro clock pin of both levels (T11: 602.2 and 93.7 ps at SS) | T12b with S12 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507 mW from a 43.2 um bump array | S12, T12b |
+| DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
+| Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
 
 ## Using the repository
 
@@ -109,12 +112,21 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-- Top hold at FF (-20.4 ps on the engine return port registers) and setup at
-  SS (-56.5 ps in the return crossbar). The flow repairs hold with both
-  corners loaded, where these misses do not show.
-- Flat skew at SS, 113.0 ps against 100 ps, with 587.7 ps of insertion.
-- Top IR drop, 8.61% against 2%, worst under slice 0.
-- The double-width rule on the clock trunk leaves 12 router markers and 14
-  deck errors on M4, M5 and M7.
-- Slew on the engine return port registers of engine 11 (369.9 ps).
-- The late change (saturating counters) is not started.
+The top's misses on run T12b, as `signoff/pending` holds them:
+
+- Setup at SS, -14.3 ps on 1 of 20,477 endpoints, the engine credit input
+  `eng_disp_credit[15]` through five BUFx16f repeaters.
+- Hold at FF, -3.2 ps on 16 endpoints (-17.0 ps in all), the status clear
+  bits from the column registers into the slices. Their register and inverter
+  are already the slowest flavour, so they need a delay cell, which takes a
+  routing change.
+- Clock pin slew at TT, 64.6 ps against 60 ps on 10 of 9,272 pins behind an
+  x5 clock gate copy (the same in T12).
+- Flat timing across both levels with S12, -47.1 ps of setup at SS and
+  -14.3 ps of hold at FF.
+- Flat insertion and skew at SS with S12, 621.3 ps against 595 ps and
+  116.2 ps against 100 ps. Both pass at TT and FF.
+
+The late change (saturating counters) is in progress as patches in `eco/`
+and has not been built yet. `make signoff` has not yet been run end to end
+from a clean checkout.
