@@ -476,6 +476,49 @@ uniform traffic one word in sixteen targets the stopped engine, so a port moves
 about sixteen descriptors per ``AGE_LIMIT`` cycles until software acts.
 Lowering ``AGE_LIMIT`` for the outage shortens that.
 
+Return and timeout at the head
+------------------------------
+
+A return and the head-age timer can meet at the head, and the verdict then
+depends on which acts first. A return accepted at ``eng_ret`` in cycle c
+reaches the slice in c+4 when no other return is ahead of it (see Return
+crossbar). The slice registers it, checks it against the entry flops in c+5
+and, at the end of that cycle, sets ``done`` and the head's registered copy
+of it, which the release decision reads. A timeout in c+5 still wins. The
+head is released with verdict 15, and the return frees the entry without
+counting in ``LATE_RETURNS``. After a timeout before c+5 the entry is
+quarantined and the return counts as a late one. From c+6 on the head leaves
+with its verdict.
+
+.. list-table:: A return against the head-age timer
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - c
+     - Return accepted at ``eng_ret``
+   * - c+4
+     - ``ret_valid`` high at the slice, return registered for the check
+   * - c+5
+     - Checked against slice number, ``out`` and ``gen``. ``done`` and the
+       head's copy are set at the end of the cycle, and a timeout in this
+       cycle still wins
+   * - c+6
+     - Release with the returned verdict, if the entry is the head
+
+On the timer's side, a descriptor accepted at ``pb_in`` in cycle a is
+allocated at the end of a+1 and is the head from a+2 at the earliest, so with
+a limit L it times out in a+2+L at the earliest. A descriptor whose return was
+accepted in cycle c can therefore leave with verdict 15 only when a+2+L is no
+later than c+5. These 5 cycles after acceptance are the window in which a
+return can still lose to the timeout. Every return served ahead of it, at its
+slice's arbiter or in its engine's FIFO, widens the window by the cycles it
+waits. The release reaches ``pb_out`` two cycles later at the earliest, and
+later under back-pressure, so the testbench judges such a timeout from the
+cycles of acceptance and return rather than from the egress, against the
+5-cycle window.
+
 
 Top
 ===
@@ -689,10 +732,13 @@ Resets
 
 Both resets are asynchronous at the pins and synchronized inside their domain
 by a two-flop synchronizer, and then act as synchronous resets, because ASAP7
-scan flops have no asynchronous reset. The slice registers the core reset once
-more at its boundary, so the core reset takes effect up to three ``clk``
-cycles after ``rst_n`` falls and ends up to three cycles after it rises.
-``test_mode`` bypasses every synchronizer.
+scan flops have no asynchronous reset. The top's core registers take the
+synchronizer's output (``core_rst_n``). The slices take it one cycle later
+from a top register (``slice_rst_n_q``), which the APB side also synchronizes
+to see the core reset, and each slice registers it once more at its boundary.
+The top's core registers therefore take their reset values at the third
+``clk`` edge after ``rst_n`` falls and the slices at the fifth, and both leave
+reset after the same number of edges once ``rst_n`` rises.
 
 ``rst_n`` must stay low for at least 36 ``clk`` cycles, which is four
 ``pclk`` periods, so that the APB side sees the core reset and ends the access
@@ -722,6 +768,47 @@ that its enable is the enable or the reset, and it stops with an error if any
 register is left with a reset that its gate could block. A gated register
 therefore always sees its reset. Groups of fewer than eight flops keep an
 enable mux instead of a gate.
+
+``test_mode`` is held high for the whole scan test. It bypasses the two reset
+synchronizers and the slice's boundary register, so that at a capture edge
+every reset comes from a pin or from a scan flop.
+
+.. list-table:: Resets in functional and test mode
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Registers
+     - Reset
+     - Functional mode
+     - Test mode
+   * - Top, ``clk``
+     - ``core_rst_n``
+     - ``rst_n`` through the core synchronizer
+     - The ``rst_n`` pin
+   * - Top, ``pclk``
+     - ``apb_rst_n``
+     - ``presetn`` through the APB synchronizer
+     - The ``presetn`` pin
+   * - Every slice
+     - The slice's ``rst_n``, driven by ``slice_rst_n_q``
+     - ``slice_rst_n_q`` registered once more in the slice
+     - ``slice_rst_n_q`` directly
+
+The resets are synchronous, so they act only at capture edges. During shift
+``scan_en`` makes every scan flop take its scan input and opens every clock
+gate, so the reset values play no part. At a capture edge the top's registers
+see the ``rst_n`` and ``presetn`` pins, and every slice register sees
+``slice_rst_n_q``. That register is itself a scan flop on one of the top's
+``clk`` chains, because the flow replaces every flop by a scan flop and the
+stitching stops with an error if one is left off a chain (in run T12 it is
+flop 1,039 of 2,297 on chain 33). At the first capture edge the slice reset is
+therefore the value that the scan load put into ``slice_rst_n_q``, and
+automatic test pattern generation sets it from the scan inputs. Each capture
+edge loads ``slice_rst_n_q`` from the ``rst_n`` pin, so a second capture edge
+sees the pin one cycle late, as in functional use. The slice's boundary
+register stays on its chain, but its value is not used in test mode. The APB
+side's synchronizer of the core reset is not bypassed, and its two flops are
+on the ``pclk`` chain like every other ``pclk`` flop.
 
 The slice has 6,040 flops after synthesis (run S2), all of them replaced by
 scan flops before placement. Four chains of 1,510 flops take 15 us per load at

@@ -1037,13 +1037,18 @@ module tb_scoreboard
   // ---------------------------------------------------------------------------
   // returns
 
+  // return against timeout, from acceptance at eng_ret
+  localparam int RETURN_RACE_CYCLES = 5;
+
+  // Each other return of the slice taken at the ports from 40 cycles before to 20 after
+  // may be ahead of this one at the slice's arbiter, and adds a cycle.
   function automatic int delivery_bound(int port, int cycle);
     int count;
     count = 0;
     foreach (return_cycles[port][i]) begin
       if (return_cycles[port][i] >= cycle - 40 && return_cycles[port][i] <= cycle + 20) count++;
     end
-    return 6 + count;
+    return RETURN_RACE_CYCLES + count - 1;
   endfunction
 
   function automatic void on_return(int engine, logic [31:0] data, int cycle);
@@ -1146,10 +1151,11 @@ module tb_scoreboard
         if (verdict == VERDICT_TIMEOUT) timeouts_high[port]++;
       end else if (verdict == VERDICT_TIMEOUT) begin
         int bound;
+        // the head times out at head_low + age + 1 at the earliest
         bound = delivery_bound(port, rec_return_cycle[record]);
         if (age == 0) begin
           tb_error($sformatf("port %0d: %h released with a timeout while the age timer is off", port, desc));
-        end else if (rec_return_cycle[record] + bound < head_low + age - 1) begin
+        end else if (rec_return_cycle[record] + bound < head_low + age + 1) begin
           tb_error($sformatf("port %0d: %h timed out although its verdict %0d was returned at cycle %0d",
                              port, desc, rec_return_verdict[record], rec_return_cycle[record]));
         end
