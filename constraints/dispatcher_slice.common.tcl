@@ -9,11 +9,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The clock driver is left out while timing views are written, because write_timing_model adds its delay
-# to every arc of the view and the top would count it twice.
+# Drivers are left out while timing views are written, because write_timing_model adds a driver's delay
+# to every arc of its pin, and the top times its own drivers. With the input drivers in, the fast view's
+# hold checks at the slice inputs came out 25 ps short (status_clear[2]: 95.6 ps against 120.4 ps
+# without), which hid run T12b's hold misses into slices 2 and 3 from the top and left them to the flat
+# check (-14.3 ps).
 if {!([info exists ::env(WRITE_VIEWS)] && $::env(WRITE_VIEWS))} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]

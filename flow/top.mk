@@ -28,6 +28,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
+
+# The detailed router runs on jemalloc. With the C library's allocator it kept what its threads had freed:
+# the top's route peaked at 44.8 GB at eight threads (run T12), and the slice's first pass held 9.2 GB at
+# four threads where jemalloc held 2.8 GB.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MALLOC_CHECK = test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install Debian's libjemalloc2"; exit 1; }
 TOP_VARS := $(TOP_BUILD)/objects/asap7/$(TOP)/base/vars.tcl
 
 # Each stage reads the previous database and writes its own, with a log and a time beside it.
@@ -160,7 +166,9 @@ $(TOP_BUILD)/5_1_slew.odb: $(TOP_BUILD)/5_1_hold.odb flow/scripts/slew_repair.tc
 	$(call TOP_STAGE,5_1_slew,slew_repair.tcl)
 
 $(TOP_BUILD)/5_2_route.odb: export ROUTE_GUIDES = 5_1_slew.odb
+$(TOP_BUILD)/5_2_route.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_slew.odb flow/scripts/detail_route.tcl
+	$(ROUTE_MALLOC_CHECK)
 	$(call TOP_STAGE,5_2_route,detail_route.tcl)
 
 # Threshold-voltage swaps for the last setup and hold misses, on extracted wires, with no new routing

@@ -13,7 +13,9 @@ if {![info exists gate_master_name]} {
   set gate_master_name ICGx3_ASAP7_75t_SL
 }
 set gate_master [[ord::get_db] findMaster $gate_master_name]
-set most_sinks 24
+if {![info exists most_sinks]} {
+  set most_sinks 24
+}
 if {![info exists most_span]} {
   set most_span inf
 }

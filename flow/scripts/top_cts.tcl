@@ -285,6 +285,38 @@ lappend tree_nets {*}$tap_nets
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+
+# Leaf buffers beside their flops
+# The builder can leave a small tap's leaf buffer at the tap. In run T12b one BUFx12 stood 60 um from
+# its ten flops, which gave 64.6 ps of clock pin slew at TT against 60 ps. Every buffer that drives only
+# clock pins of flops and gates goes to their middle before legalisation.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  set leaf 1
+  set x 0
+  set y 0
+  foreach load $loads {
+    set master [[[$load getInst] getMaster] getName]
+    if {![string match SDF* $master] && ![string match ICG* $master]} {
+      set leaf 0
+      break
+    }
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  if {!$leaf || [llength $loads] == 0} {
+    continue
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  incr leaf_moves
+}
+puts "Clock: $leaf_moves leaf buffers moved to their flops"
 detailed_placement
 
 # Tap balance

@@ -111,6 +111,39 @@ foreach cap $caps {
   odb::dbBlockage_destroy $cap
 }
 
+# Engine credit registers at their ports
+# The placer put every credit register beside the engine counters in the spine, up to 433 um from its
+# north port, and eng_disp_credit[15] then missed setup at SS by 14.3 ps through five repeaters (run
+# T12b). Each register goes to the north strip under its port, with the gate that feeds it, so that the
+# input is captured at the edge and the counters get the whole next cycle.
+set strip_y [expr {($north_top + [$core yMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^eng_disp_credit\[(\d+)\]$} [$bterm getName] -> engine]} {
+    continue
+  }
+  set register [$block findInst "u_engine_credit.credit_q\\\[$engine\\\]_reg"]
+  if {$register eq "NULL"} {
+    error "no credit register for [$bterm getName]"
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_net [$bterm getNet]
+  set moved [list $register]
+  set driver [[[$register findITerm D] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set gate [$driver getInst]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] eq $port_net} {
+        lappend moved $gate
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x $strip_y
+  }
+  puts "Credit input [$bterm getName]: [llength $moved] cells to the north strip"
+}
+
 # Port buffers
 # Added after placement, so that each one is put at its pin and stays in the strip. The flow's
 # constraints hold no test port by case analysis, which buffer_ports would pass over, so scan_en and
