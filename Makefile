@@ -17,6 +17,7 @@ all: place-slice place-top
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/signoff_checks.mk
+-include eco/eco.mk
 
 # RTL and testbench
 bench-slice:
@@ -44,7 +45,54 @@ rules: build/dispatcher_slice/4_2_chains.odb
 rules-top: place-top
 	$(OPENROAD_PY) scripts/check_floorplan.py dispatcher build/dispatcher/3_place.odb
 
-test: refmodel bench-slice bench-top reset-x reset-x-bad early rules
+# CI test
+# The steps run side by side, each into build/test/STEP.log with its exit status in STEP.status, and the
+# log of every step that failed is printed at the end. The slice is placed in a step of its own, and the
+# early checks and the floorplan rules then build on it at the same time.
+TEST_LOGS := build/test
+TEST_STEPS := refmodel bench-slice bench-top reset-x reset-x-bad place-slice early rules
+TEST_RUNS := $(addprefix test-,$(TEST_STEPS))
+
+.PHONY: $(TEST_RUNS)
+
+test:
+	@rm -rf $(TEST_LOGS)
+	@mkdir -p $(TEST_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(TEST_STEPS)) $(TEST_RUNS); \
+	failed=; \
+	for step in $(TEST_STEPS); do \
+		status=$$(cat $(TEST_LOGS)/$$step.status 2>/dev/null || echo missing); \
+		printf '%-12s %-8s %s\n' $$step "$$status" "$$(cat $(TEST_LOGS)/$$step.time 2>/dev/null)"; \
+		[ "$$status" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	for step in $$failed; do \
+		printf '\n== %s failed, log %s\n' $$step $(TEST_LOGS)/$$step.log; \
+		cat $(TEST_LOGS)/$$step.log; \
+	done; \
+	test -z "$$failed"
+
+# Every step keeps THREADS (8 in CI), so three wide steps share the CI machine's 15 cores. This works
+# because their busy spells mostly fall apart. The top's mutants spend their first four minutes in two
+# single-threaded Yosys runs, and that is when the slice's mutants and the slice's placement do most
+# of their work.
+test-early test-rules: TEST_AFTER := place-slice
+test-early test-rules: test-place-slice
+
+$(TEST_RUNS): test-%:
+	@log=$(TEST_LOGS)/$*.log; \
+	if [ -n "$(TEST_AFTER)" ] && [ "$$(cat $(TEST_LOGS)/$(TEST_AFTER).status)" != 0 ]; then \
+		echo "not run, since $(TEST_AFTER) failed" > $$log; \
+		echo not-run > $(TEST_LOGS)/$*.status; \
+		echo "$* not run, since $(TEST_AFTER) failed"; \
+		exit 0; \
+	fi; \
+	echo "$* started"; \
+	start=$$SECONDS; \
+	$(MAKE) --no-print-directory $* > $$log 2>&1; \
+	status=$$?; \
+	echo $$status > $(TEST_LOGS)/$*.status; \
+	echo "$$((SECONDS - start)) s" > $(TEST_LOGS)/$*.time; \
+	echo "$* ended with status $$status after $$((SECONDS - start)) s"
 
 # Sign-off from a clean checkout: both levels to GDS, the slice's views from its routed layout, then the
 # sign-off command at each level and the project's own checks. Every step runs, and the target fails at

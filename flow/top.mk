@@ -29,9 +29,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 
-# The detailed router runs on jemalloc. With the C library's allocator it kept what its threads had freed:
-# the top's route peaked at 44.8 GB at eight threads (run T12), and the slice's first pass held 9.2 GB at
-# four threads where jemalloc held 2.8 GB.
+# The detailed router runs on jemalloc, which gives back what a pass has freed. With the C library's
+# allocator the router held after each pass most of what the pass had peaked at, and the top's later
+# passes peaked on top of it, at 44.8 GB in run T12 (eight threads). On S12's slice at four threads the
+# first pass peaked at 11.4 GB and held 10.2 GB after it; with jemalloc it peaked at 10.7 GB and held 4.2 GB.
 ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_MALLOC_CHECK = test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install Debian's libjemalloc2"; exit 1; }
 TOP_VARS := $(TOP_BUILD)/objects/asap7/$(TOP)/base/vars.tcl

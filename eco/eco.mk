@@ -1,0 +1,208 @@
+# Late-change revision as a patched copy of the sources, with its design descriptions and model tests
+
+BUILD_ECO ?= build/eco
+ECO_SRC := $(BUILD_ECO)/src
+ECO_STAMP := $(BUILD_ECO)/src.stamp
+
+.PHONY: eco-src eco-designs eco-model
+
+# Patched copy
+# The copy is rebuilt from scratch, so a patch that no longer applies to the frozen base fails here. No fuzz is
+# allowed, because a hunk placed by fuzz could land in the wrong spot of the base.
+ECO_COPY := rtl tb model tests designs design.json
+ECO_PATCHES := eco/rtl.patch eco/model.patch $(wildcard eco/bench.patch)
+ECO_SOURCES := $(shell find rtl tb model tests designs -type f -not -path '*/__pycache__/*') design.json
+
+eco-src: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $@ $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - --exclude=__pycache__ $(ECO_COPY) | tar -xf - -C $(ECO_SRC)
+	for file in $(ECO_PATCHES); do \
+		echo "== $$file"; \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 < $$file || exit 1; \
+	done
+	touch $@
+
+# Design descriptions of the copy
+# The bench keeps the base's twelve runs, the most that a bench may have. The late change's own runs
+# are an extra bench in the revision's sign-off configurations.
+ECO_DESIGNS := $(BUILD_ECO)/dispatcher_slice.json $(BUILD_ECO)/dispatcher.json
+
+eco-designs: $(ECO_DESIGNS)
+
+$(BUILD_ECO)/dispatcher_slice.json: designs/dispatcher_slice.json eco/designs.py $(ECO_STAMP)
+	$(PYTHON) eco/designs.py $< $@ --src $(ECO_SRC)
+
+$(BUILD_ECO)/dispatcher.json: design.json eco/designs.py $(ECO_STAMP)
+	$(PYTHON) eco/designs.py $< $@ --src $(ECO_SRC)
+
+# Reference model tests on the copy
+eco-model: $(ECO_STAMP)
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+
+# Slice of the late-change revision
+# The patched RTL is synthesised with the base's settings, for equivalence only. The layout is the base's
+# routed slice with the patch placed into it and only the changed nets routed again.
+ECO_SLICE_BUILD := $(BUILD_ECO)/$(SLICE)
+ECO_SLICE_RTL = $(ECO_SRC)/rtl/dispatcher_pkg.sv $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) \
+	$(sort $(wildcard $(ECO_SRC)/rtl/slice/*.sv))
+ECO_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(SLICE)/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO_SLICE_BUILD) \
+	VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))' \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+ECO_SLICE_RESULTS := $(ECO_SLICE_BUILD)/results/asap7/$(SLICE)/base
+
+.PHONY: eco-synth-slice eco-slice
+eco-synth-slice: $(ECO_SLICE_BUILD)/1_synth.v
+eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
+
+$(ECO_SLICE_BUILD)/1_synth.v: $(ECO_STAMP) $(SLICE_SDC) flow/$(SLICE)/config.mk flow/scripts/synth.tcl
+	$(ECO_SLICE_ORFS) clean_synth
+	mkdir -p $(ECO_SLICE_BUILD)/logs
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO_SLICE_BUILD)/logs/1_synth.time \
+		$(ECO_SLICE_ORFS) $(CURDIR)/$(ECO_SLICE_RESULTS)/1_2_yosys.v
+	cp $(ECO_SLICE_RESULTS)/1_2_yosys.v $@
+
+# Edits from the base netlist
+ECO_LIBERTY = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_*.lib*)))
+
+$(ECO_SLICE_BUILD)/patch_edits.tcl: $(SLICE_BUILD)/6_final.v eco/patch_slice.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/patch_slice.py $< $@.part --liberty $(ECO_LIBERTY)
+	mv $@.part $@
+
+# Patch, then fill, extraction and the final files of the patched layout
+ECO_SLICE_STAGE = mkdir -p $(ECO_SLICE_BUILD)/logs $(ECO_SLICE_BUILD)/reports && \
+	FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(SLICE_VARS) BUILD_DIR=$(ECO_SLICE_BUILD) \
+	FLOW_SDC=$(SLICE_SDC) THREADS=$(THREADS) \
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO_SLICE_BUILD)/logs/$(1).time \
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2) 2>&1 | tee $(ECO_SLICE_BUILD)/logs/$(1).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export SIGNAL_LAYERS = M2-M6
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export CLOCK_LAYERS = M4-M6
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export TOP_SIGNAL_LAYER = M6
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_START = $(SLICE_BUILD)/6_final.odb
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(SLICE_BUILD)/6_final.spef
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_EDITS = $(ECO_SLICE_BUILD)/patch_edits.tcl
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
+$(ECO_SLICE_BUILD)/5_4_patch.odb: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/patch_edits.tcl \
+		eco/patch_slice_procs.tcl flow/scripts/route_patch.tcl flow/scripts/route_layers.tcl
+	$(ROUTE_MALLOC_CHECK)
+	$(call ECO_SLICE_STAGE,5_4_patch,route_patch.tcl)
+
+$(ECO_SLICE_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_patch
+$(ECO_SLICE_BUILD)/6_final.odb: $(ECO_SLICE_BUILD)/5_4_patch.odb flow/scripts/final.tcl $(SLICE_CONSTRAINTS)
+	$(call ECO_SLICE_STAGE,6_final,final.tcl)
+
+$(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/6_final.odb
+	mkdir -p $(ECO_SLICE_RESULTS)
+	cp $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_RESULTS)/6_final.def
+	$(ECO_SLICE_ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(ECO_SLICE_BUILD)/logs/6_gds.log 2>&1
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $@
+
+# Top of the late-change revision
+# The base's routed top takes the read bit, with timing views of the patched slice.
+ECO_TOP_BUILD := $(BUILD_ECO)/$(TOP)
+ECO_TOP_BASE ?= $(TOP_BUILD)
+ECO_TOP_VIEWS := $(CURDIR)/$(ECO_TOP_BUILD)/slice_views
+ECO_TOP_VARS := $(ECO_TOP_BUILD)/vars.tcl
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_BUILD)/6_final.gds
+
+$(ECO_TOP_VIEWS)/dispatcher_slice.%.lib: $(ECO_SLICE_BUILD)/6_final.odb flow/scripts/top_slice_views.tcl \
+		$(TOP_SLICE_SDC) constraints/dispatcher_slice.common.tcl
+	mkdir -p $(ECO_TOP_BUILD)/logs
+	FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(SLICE_VARS) SLICE_DB=$(ECO_SLICE_BUILD)/6_final.odb \
+		SLICE_SPEF=$(ECO_SLICE_BUILD)/6_final.spef VIEWS_DIR=$(ECO_TOP_VIEWS) \
+		VIEW_CORNER=$* FLOW_SDC=$(TOP_SLICE_SDC) THREADS=$(THREADS) \
+		$(OPENROAD) -no_init -no_splash -exit flow/scripts/top_slice_views.tcl 2>&1 | tee $(ECO_TOP_BUILD)/logs/slice_views_$*.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_TOP_VIEWS)/dispatcher_slice.lef: $(ECO_TOP_VIEWS)/dispatcher_slice.slow.lib
+
+$(ECO_TOP_VARS): $(ECO_TOP_BASE)/objects/asap7/$(TOP)/base/vars.tcl
+	mkdir -p $(@D)
+	sed 's#[^ "]*/dispatcher/slice_views#$(ECO_TOP_VIEWS)#g' $< > $@
+
+ECO_TOP_STAGE = mkdir -p $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports && \
+	FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(ECO_TOP_VARS) BUILD_DIR=$(ECO_TOP_BUILD) \
+	FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) \
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO_TOP_BUILD)/logs/$(1).time \
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2) 2>&1 | tee $(ECO_TOP_BUILD)/logs/$(1).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+ECO_TOP_INPUTS := $(ECO_TOP_VARS) $(foreach corner,slow fast typ,$(ECO_TOP_VIEWS)/dispatcher_slice.$(corner).lib)
+
+$(ECO_TOP_BUILD)/5_4_patch.odb: export SIGNAL_LAYERS = M2-M7
+$(ECO_TOP_BUILD)/5_4_patch.odb: export CLOCK_LAYERS = M4-M7
+$(ECO_TOP_BUILD)/5_4_patch.odb: export TOP_SIGNAL_LAYER = M7
+$(ECO_TOP_BUILD)/5_4_patch.odb: export OPEN_BLOCKS = dispatcher_slice
+$(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_START = $(ECO_TOP_BASE)/6_final.odb
+$(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(ECO_TOP_BASE)/6_final.spef
+$(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_EDITS = eco/patch_top.tcl
+$(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
+$(ECO_TOP_BUILD)/5_4_patch.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
+$(ECO_TOP_BUILD)/5_4_patch.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_INPUTS) eco/patch_top.tcl \
+		eco/patch_slice_procs.tcl flow/scripts/route_patch.tcl flow/scripts/route_layers.tcl
+	$(ROUTE_MALLOC_CHECK)
+	$(call ECO_TOP_STAGE,5_4_patch,route_patch.tcl)
+
+$(ECO_TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_patch
+$(ECO_TOP_BUILD)/6_final.odb: export FINAL_KEEP_MARKERS = 1
+$(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_BUILD)/5_4_patch.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
+	$(call ECO_TOP_STAGE,6_final,final.tcl)
+
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO_TOP_BUILD) \
+	SLICE_VIEWS=$(ECO_TOP_VIEWS) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results/asap7/$(TOP)/base
+
+$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.gds
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(ECO_TOP_BUILD)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	$(ECO_TOP_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(CURDIR)/$(ECO_SLICE_BUILD)/6_final.gds do-gds \
+		> $(ECO_TOP_BUILD)/logs/6_gds.log 2>&1
+	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+# Resynthesised patched top, for equivalence only
+ECO_TOP_RTL = $(ECO_SRC)/rtl/dispatcher_pkg.sv $(filter-out %/sram_128x64_1r1w.sv,$(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))) \
+	$(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+
+.PHONY: eco-synth-top
+eco-synth-top: $(ECO_TOP_BUILD)/1_synth.v
+
+$(ECO_TOP_BUILD)/1_synth.v: $(ECO_STAMP) $(TOP_SDC_FILES) flow/$(TOP)/config.mk flow/scripts/synth.tcl \
+		$(ECO_TOP_VIEWS)/dispatcher_slice.lef $(ECO_TOP_VIEWS)/dispatcher_slice.slow.lib
+	$(ECO_TOP_ORFS) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO_TOP_RTL))' clean_synth
+	mkdir -p $(ECO_TOP_BUILD)/logs
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO_TOP_BUILD)/logs/1_synth.time \
+		$(ECO_TOP_ORFS) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO_TOP_RTL))' $(CURDIR)/$(ECO_TOP_RESULTS)/1_2_yosys.v
+	cp $(ECO_TOP_RESULTS)/1_2_yosys.v $@
+
+# Sketch loop margin at SS, on the routed base slice and on the patched one
+# The base must leave the specification's 100 ps for the change, and the patched slice must still meet
+# setup. A bad input (an allowance above the base's slack) must fail.
+SKETCH_LOOP = ORFS_VARS=$(SLICE_VARS) FLOW_HOME=$(FLOW_HOME) SLICE_DB=$(1)/6_final.odb SLICE_SPEF=$(1)/6_final.spef \
+	LOOP_ALLOWANCE=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/sketch_loop.tcl
+
+.PHONY: sketch-loop sketch-loop-bad
+sketch-loop: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
+	mkdir -p $(CHECKS_BUILD)
+	$(call SKETCH_LOOP,$(SLICE_BUILD),100) > $(CHECKS_BUILD)/sketch_loop.base.rpt 2>&1; \
+		status=$$?; grep SKETCH_LOOP $(CHECKS_BUILD)/sketch_loop.base.rpt; \
+		$(call SKETCH_LOOP,$(ECO_SLICE_BUILD),0) > $(CHECKS_BUILD)/sketch_loop.eco.rpt 2>&1 || status=1; \
+		grep SKETCH_LOOP $(CHECKS_BUILD)/sketch_loop.eco.rpt; exit $$status
+
+sketch-loop-bad: $(SLICE_BUILD)/6_final.odb
+	! $(call SKETCH_LOOP,$(SLICE_BUILD),1111) > $(CHECKS_BUILD)/sketch_loop.bad.rpt 2>&1
