@@ -95,39 +95,70 @@ $(TEST_RUNS): test-%:
 	echo "$* ended with status $$status after $$((SECONDS - start)) s"
 
 # Sign-off from a clean checkout: both levels to GDS, the slice's views from its routed layout, then the
-# sign-off command at each level and the project's own checks. Every step runs, and the target fails at
-# the end if any of them failed.
+# late-change revision on top of the base's routed databases, the sign-off command for each level of
+# each revision and the project's own checks. Every step runs, and the target fails at the end if any
+# of them failed.
 SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/dispatcher_slice.toml -j $(THREADS)" \
 	"$(SIGNOFF) run signoff/dispatcher.toml -j $(THREADS)" \
+	"$(SIGNOFF) run signoff/dispatcher_slice_eco.toml -j $(THREADS)" \
+	"$(SIGNOFF) run signoff/dispatcher_eco.toml -j $(THREADS)" \
 	"$(MAKE) rules-final" \
 	"$(MAKE) reset-x" \
 	"$(MAKE) scan-shift-slice scan-shift-top" \
-	"$(MAKE) flat-timing clock-insertion"
+	"$(MAKE) flat-timing clock-insertion" \
+	"$(MAKE) eco-checks"
 
 signoff:
 	$(MAKE) final-slice
 	$(MAKE) final-top SLICE_VIEW_STAGE=final
+	$(MAKE) eco-slice eco-top eco-designs eco-synth-slice eco-synth-top
 	status=0; for step in $(SIGNOFF_STEPS); do echo "== $$step"; $$step || status=1; done; exit $$status
 
 rules-final: build/dispatcher_slice/6_final.odb build/dispatcher/6_final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py dispatcher_slice build/dispatcher_slice/6_final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py dispatcher build/dispatcher/6_final.odb
 
-# Hand-off views of both levels: GDS, abstract, Liberty, netlists, parasitics and constraints
+# Hand-off views of both levels
+# GDS, netlists and the slice's abstract and timing views come from the flow. Parasitics per corner,
+# constraints per mode and the timing and IR reports come from the sign-off run, whose SDC files are
+# written out whole (effective.sdc), so that they read without the sign-off tool's helpers.
 HANDOFF := build/handoff
+CORNERS_KIT := SS TT FF
 
+# One revision: $(1) output folder, $(2) build root, $(3) sign-off name suffix
+handoff_views = \
+	mkdir -p $(1)/timing $(1)/ir && \
+	cp $(2)/dispatcher_slice/6_final.gds $(1)/dispatcher_slice.gds && \
+	cp $(2)/dispatcher/6_final.gds $(1)/dispatcher.gds && \
+	cp $(2)/dispatcher/slice_views/dispatcher_slice.lef $(1)/ && \
+	for corner in slow typ fast; do cp $(2)/dispatcher/slice_views/dispatcher_slice.$$corner.lib $(1)/; done && \
+	cp $(2)/dispatcher_slice/6_final.v $(1)/dispatcher_slice.v && \
+	cp $(2)/dispatcher/6_final.v $(1)/dispatcher.v && \
+	for level in dispatcher_slice dispatcher; do \
+		for corner in $(CORNERS_KIT); do \
+			cp build/signoff/$$level$(3)/parasitics/$$corner.spef $(1)/$$level.$$corner.spef || exit 1; \
+		done; \
+		for mode in func shift; do \
+			cp build/signoff/$$level$(3)/timing/$$mode/SS/effective.sdc $(1)/$$level.$$mode.sdc || exit 1; \
+			for corner in $(CORNERS_KIT); do \
+				for check in setup hold; do \
+					cp build/signoff/$$level$(3)/timing/$$mode/$$corner/$$check.rpt \
+						$(1)/timing/$$level.$$mode.$$corner.$$check.rpt || exit 1; \
+				done; \
+			done; \
+		done; \
+	done && \
+	cp build/signoff/dispatcher$(3)/ir/*.voltage.csv build/signoff/dispatcher$(3)/ir/*.current.csv $(1)/ir/
+
+.PHONY: views-eco
 views: build/dispatcher/6_final.gds
-	mkdir -p $(HANDOFF)
-	cp build/dispatcher_slice/6_final.gds $(HANDOFF)/dispatcher_slice.gds
-	cp build/dispatcher/6_final.gds $(HANDOFF)/dispatcher.gds
-	cp build/dispatcher/slice_views/dispatcher_slice.lef $(HANDOFF)/dispatcher_slice.lef
-	for corner in slow typ fast; do cp build/dispatcher/slice_views/dispatcher_slice.$$corner.lib $(HANDOFF)/; done
-	cp build/dispatcher_slice/6_final.v $(HANDOFF)/dispatcher_slice.v
-	cp build/dispatcher/6_final.v $(HANDOFF)/dispatcher.v
-	cp build/dispatcher_slice/6_final.spef $(HANDOFF)/dispatcher_slice.spef
-	cp build/dispatcher/6_final.spef $(HANDOFF)/dispatcher.spef
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/
+	rm -rf $(HANDOFF)/base
+	$(call handoff_views,$(HANDOFF)/base,build,)
+
+views-eco: build/eco/dispatcher/6_final.gds
+	rm -rf $(HANDOFF)/eco
+	$(call handoff_views,$(HANDOFF)/eco,build/eco,_eco)
 
 clean:
 	rm -rf build/*

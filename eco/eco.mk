@@ -91,7 +91,7 @@ $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_START = $(SLICE_BUILD)/6_final.od
 $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(SLICE_BUILD)/6_final.spef
 $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_EDITS = $(ECO_SLICE_BUILD)/patch_edits.tcl
 $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
-$(ECO_SLICE_BUILD)/5_4_patch.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
+$(ECO_SLICE_BUILD)/5_4_patch.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
 $(ECO_SLICE_BUILD)/5_4_patch.odb: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/patch_edits.tcl \
 		eco/patch_slice_procs.tcl flow/scripts/route_patch.tcl flow/scripts/route_layers.tcl
 	$(ROUTE_MALLOC_CHECK)
@@ -149,7 +149,7 @@ $(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_START = $(ECO_TOP_BASE)/6_final.odb
 $(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(ECO_TOP_BASE)/6_final.spef
 $(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_EDITS = eco/patch_top.tcl
 $(ECO_TOP_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
-$(ECO_TOP_BUILD)/5_4_patch.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
+$(ECO_TOP_BUILD)/5_4_patch.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
 $(ECO_TOP_BUILD)/5_4_patch.odb: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_INPUTS) eco/patch_top.tcl \
 		eco/patch_slice_procs.tcl flow/scripts/route_patch.tcl flow/scripts/route_layers.tcl
 	$(ROUTE_MALLOC_CHECK)
@@ -206,3 +206,70 @@ sketch-loop: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
 
 sketch-loop-bad: $(SLICE_BUILD)/6_final.odb
 	! $(call SKETCH_LOOP,$(SLICE_BUILD),1111) > $(CHECKS_BUILD)/sketch_loop.bad.rpt 2>&1
+
+# Own checks of the late-change revision
+# Flat timing and clock insertion read the revision's final files, and the scan shift simulation its
+# netlists, whose patched chain is one flop longer.
+.PHONY: eco-checks eco-flat eco-scan-shift eco-reset-x eco-count eco-count-bad
+ECO_CHECKS := $(CHECKS_BUILD)/eco
+ECO_FLAT = $(MAKE) --no-print-directory FLAT_ROOT=$(BUILD_ECO) FLAT_BUILD=$(ECO_CHECKS)/flat
+
+eco-flat: $(ECO_SLICE_BUILD)/6_final.odb $(ECO_TOP_BUILD)/6_final.odb
+	status=0; $(ECO_FLAT) flat-timing || status=1; $(ECO_FLAT) clock-insertion || status=1; exit $$status
+
+eco-reset-x: eco-src
+	$(PYTHON) scripts/reset_four_state.py --rtl $(ECO_SRC)/rtl --work $(ECO_CHECKS)/reset_x
+
+$(ECO_CHECKS)/dispatcher_slice.v: $(ECO_SLICE_BUILD)/6_final.odb scripts/scan_shift_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@.part $(OPENROAD) -no_init -no_splash -exit scripts/scan_shift_netlist.tcl > $(@D)/netlist_slice.log 2>&1
+	mv $@.part $@
+
+$(ECO_CHECKS)/dispatcher.v: $(ECO_TOP_BUILD)/6_final.odb scripts/scan_shift_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@.part $(OPENROAD) -no_init -no_splash -exit scripts/scan_shift_netlist.tcl > $(@D)/netlist_top.log 2>&1
+	mv $@.part $@
+
+eco-scan-shift: $(ECO_CHECKS)/dispatcher_slice.v $(ECO_CHECKS)/dispatcher.v
+	status=0; \
+	$(PYTHON) scripts/scan_shift.py $(ECO_CHECKS)/dispatcher_slice.v --top dispatcher_slice --chains 4 \
+		--work $(ECO_CHECKS)/scan_slice || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(ECO_CHECKS)/dispatcher.v $(ECO_CHECKS)/dispatcher_slice.v --top dispatcher \
+		--chains 37 --work $(ECO_CHECKS)/scan_top || status=1; \
+	exit $$status
+
+# Cells that the change added or moved in the slice, at most 300, and a limit of 10 that must fail
+eco-count: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
+	$(OPENROAD) -python -no_splash -exit scripts/eco_count.py $^ 300
+
+eco-count-bad: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
+	! $(OPENROAD) -python -no_splash -exit scripts/eco_count.py $^ 10
+
+eco-checks:
+	status=0; \
+	for check in eco-bench eco-reset-x eco-scan-shift eco-flat sketch-loop eco-count eco-count-bad; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The revision's own run
+# The sign-off runs it as an extra bench in coverage and mutants only. Here it is built with Verilator
+# on the patched copy, where it must pass, and on the base RTL with the bench patch alone, where it
+# must fail (the base wraps, and bit 24 reads 0).
+ECO_BENCH := $(BUILD_ECO)/bench
+ECO_BENCH_ARGS := +test=saturate +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=1.111
+eco_bench_files = $(1)/rtl/macros/fakeregfile_128x64.sv $(addprefix $(1)/,$(shell $(PYTHON) -c \
+	"import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))"))
+eco_bench = rm -rf $(2) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-assign unique --x-initial unique --top-module dispatcher_tb --Mdir $(2) -o bench -j $(THREADS) \
+	$(call eco_bench_files,$(1)) > $(2).build.log 2>&1 && $(2)/bench $(ECO_BENCH_ARGS) > $(2).log 2>&1; \
+	status=$$?; tail -n 3 $(2).log
+
+.PHONY: eco-bench
+eco-bench: $(ECO_STAMP)
+	mkdir -p $(ECO_BENCH)/base_tree
+	rm -rf $(ECO_BENCH)/base_tree/*
+	cp -r rtl tb tests $(ECO_BENCH)/base_tree/
+	patch -d $(ECO_BENCH)/base_tree -p1 --batch --fuzz=0 --no-backup-if-mismatch < eco/bench.patch
+	$(call eco_bench,$(ECO_SRC),$(ECO_BENCH)/patched); test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_BENCH)/patched.log
+	$(call eco_bench,$(ECO_BENCH)/base_tree,$(ECO_BENCH)/base); test $$status -ne 0 || ! grep -q '^BENCH PASS' $(ECO_BENCH)/base.log

@@ -90,7 +90,7 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_cts.odb flow/scripts/global_route.t
 	mkdir -p $(SLICE_BUILD)/reports
 	$(call SLICE_STAGE,5_1_grt,global_route.tcl)
 
-$(SLICE_BUILD)/5_2_route.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
+$(SLICE_BUILD)/5_2_route.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(ROUTE_MALLOC_CHECK)
 	$(call SLICE_STAGE,5_2_route,detail_route.tcl)

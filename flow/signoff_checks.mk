@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 SHELL := /bin/bash
 
-FLAT_BUILD := build/checks/flat
+FLAT_BUILD ?= build/checks/flat
 FLAT_DESIGN ?= dispatcher
 
 .PHONY: flat-timing clock-insertion flat-timing-bad clock-insertion-bad
@@ -14,17 +14,19 @@ FLAT_DESIGN ?= dispatcher
 # Inputs
 # The flow's final netlists and its one extraction serve every corner until the sign-off run has
 # written its own. With FLAT_INPUTS=signoff the checks read those, whose parasitics are named after
-# the kit's corners. FLAT_DESIGN=dispatcher_slice times the slice alone.
+# the kit's corners. FLAT_DESIGN=dispatcher_slice times the slice alone, and FLAT_ROOT=build/eco the
+# late-change revision.
 FLAT_INPUTS ?= flow
+FLAT_ROOT ?= build
 KIT_CORNER_slow := SS
 KIT_CORNER_typ := TT
 KIT_CORNER_fast := FF
 ifeq ($(FLAT_INPUTS),signoff)
-flat_netlist = build/signoff/$(1)/layout/final.v
-flat_spef = build/signoff/$(1)/parasitics/$(KIT_CORNER_$(2)).spef
+flat_netlist = build/signoff/$(1)$(FLAT_SIGNOFF_SUFFIX)/layout/final.v
+flat_spef = build/signoff/$(1)$(FLAT_SIGNOFF_SUFFIX)/parasitics/$(KIT_CORNER_$(2)).spef
 else
-flat_netlist = build/$(1)/6_final.v
-flat_spef = build/$(1)/6_final.spef
+flat_netlist = $(FLAT_ROOT)/$(1)/6_final.v
+flat_spef = $(FLAT_ROOT)/$(1)/6_final.spef
 endif
 
 # One session: script, corner, mode, report name and any input that replaces the usual one. The report

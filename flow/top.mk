@@ -33,6 +33,8 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 # allocator the router held after each pass most of what the pass had peaked at, and the top's later
 # passes peaked on top of it, at 44.8 GB in run T12 (eight threads). On S12's slice at four threads the
 # first pass peaked at 11.4 GB and held 10.2 GB after it; with jemalloc it peaked at 10.7 GB and held 4.2 GB.
+# It is preloaded for the router's stage alone ('private'), because the timing repair of the tree stage
+# crashed under it in run T13 (a segmentation fault in sta::Search::deletePaths).
 ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_MALLOC_CHECK = test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install Debian's libjemalloc2"; exit 1; }
 TOP_VARS := $(TOP_BUILD)/objects/asap7/$(TOP)/base/vars.tcl
@@ -167,7 +169,7 @@ $(TOP_BUILD)/5_1_slew.odb: $(TOP_BUILD)/5_1_hold.odb flow/scripts/slew_repair.tc
 	$(call TOP_STAGE,5_1_slew,slew_repair.tcl)
 
 $(TOP_BUILD)/5_2_route.odb: export ROUTE_GUIDES = 5_1_slew.odb
-$(TOP_BUILD)/5_2_route.odb: export LD_PRELOAD = $(ROUTE_MALLOC)
+$(TOP_BUILD)/5_2_route.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_slew.odb flow/scripts/detail_route.tcl
 	$(ROUTE_MALLOC_CHECK)
 	$(call TOP_STAGE,5_2_route,detail_route.tcl)

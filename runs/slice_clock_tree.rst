@@ -114,3 +114,71 @@ gate, and the gate's clock arrives about 125 ps before the flops':
 
 Not checked in these runs: clock-pin slew against the sign-off limit, and the
 insertion across the hierarchy, which the flat script measures.
+
+Trials for a shorter slice tree (S12's placement)
+-------------------------------------------------
+
+The flat insertion of T12b came out at 621.3 ps against 595 ps, and about
+255 ps of it lies inside the slice. The slice's builder gives every clock gate
+copy a tree of its own and balances the free flops against the deepest gated
+branch with delay buffers, so that a free flop passes up to nine buffers. A
+set of tree-stage trials on S12's placement, timed on placement parasitics
+at SS with the flow's constraints (clock driver included), let each gate copy
+drive its flops directly (``-clk_nets`` with the clock net alone) and moved
+every gate to the middle of its flops, as the top already does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gate copies
+     - Root clusters
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+     - Worst clock pin slew (ps)
+   * - as S12
+     - ICGx3, 24 flops, own tree
+     - 24 sinks, 40 um
+     - 336.7
+     - 269.2
+     - 350.7
+     - 44.0
+   * - direct
+     - ICGx3, 24 flops, 40 um, not moved
+     - 24 sinks, 40 um
+     - 271.2
+     - 252.4
+     - 314.7
+     - 158.1 (a flop)
+   * - direct, moved
+     - ICGx3, 24 flops, 40 um
+     - 24 sinks, 40 um
+     - 270.0
+     - 252.0
+     - 307.6
+     - 129.5 (a gate's clock pin)
+   * - direct, moved
+     - ICGx5, 12 flops, 30 um
+     - 24 sinks, 40 um
+     - 282.9
+     - 266.4
+     - 331.4
+     - 125.2 (a gate's clock pin)
+   * - direct, moved
+     - ICGx3, 24 flops, 40 um
+     - 12 sinks, 30 um
+     - 268.6
+     - 250.2
+     - 305.1
+     - 126.5 (a gate's clock pin)
+
+Driving the flops straight from their gates takes 55 to 68 ps off the mean
+arrival, which is what the flat budget needs. None of the trials is usable
+yet. The gates' own clock pins see up to 130 ps of slew at SS, against the
+sign-off limit of 60 ps at TT, because the root net's tree reaches the 253
+gate copies with an average of 131 um of wire a sink. Smaller clusters on the
+root net did not change the worst pin. The next trial should put the gate
+copies' clock pins on the register net, so that they are clustered with the
+flops around them. No nested gates were found (every gate's output drives
+flops only).

@@ -17,6 +17,13 @@ start = "$base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 reason = "the late change adds the read bit's gates and buffers only"
 
+# The late change's own run, a bench of its own because the base keeps the twelve runs that a bench may
+# have. It drives one counter through 262,161 maximum-length descriptors (about 270,000 cycles).
+[[extra_bench]]
+top = "dispatcher_tb"
+files = ["build/eco/src/tb/dispatcher_tb_pkg.sv", "build/eco/src/tb/dispatcher_tb.sv", "build/eco/src/tb/tb_apb_master.sv", "build/eco/src/tb/tb_engines.sv", "build/eco/src/tb/tb_pb_sink.sv", "build/eco/src/tb/tb_pb_source.sv", "build/eco/src/tb/tb_scoreboard.sv"]
+plusargs = ["+test=saturate +seed=21 +verilator+rand+reset+2 +verilator+seed+21"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dispatcher.func.sdc"]

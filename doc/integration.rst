@@ -1,0 +1,259 @@
+===============================================
+Elephant-flow dispatcher: integration notes
+===============================================
+
+The dispatcher (``dispatcher``) is a hard block of 553.8 x 346.1 um in ASAP7,
+clocked at 900 MHz. It contains eight copies of the hardened slice
+``dispatcher_slice`` in two rows of four, with the crossbars, the engine
+counters and the APB registers in the spine between them. The packet-buffer
+ports are on the south edge, the engine ports on the north edge, and clocks,
+resets, APB and test ports on the west edge. Ports and registers are defined
+in *Elephant-flow dispatcher: interface specification*. The block is not
+signed off yet (see Known misses).
+
+Hand-off views
+==============
+
+``make views`` builds both levels of the base and copies the views into
+``build/handoff``. ``make views-eco`` gives the same set for the late-change
+revision under ``build/handoff/eco``. The revision is built by a patch stage
+on the base's routed databases, so its views belong to the base run they were
+patched from.
+
+==============================  ====================  =============================================
+View                            Corners or modes      Contents
+==============================  ====================  =============================================
+GDS of the slice and the top                          The top's GDS has the slice's GDS merged in
+LEF of the slice                                      Abstract of the routed slice
+Liberty of the slice            SS, TT, FF            Timing model of the routed slice
+Netlists of both levels                               Final netlists with the scan chains stitched
+SPEF of both levels             SS, TT, FF            Parasitics of the routed layouts
+SDC of both levels              func, shift           With the constraint files they read
+Timing reports                  func and shift at     Setup and hold
+                                SS, TT and FF
+IR report                                             Static drop on VDD and VSS
+==============================  ====================  =============================================
+
+No LEF or Liberty of the top is handed over, so the top is read from its
+netlist and SPEF, with the slice's views or the slice's own netlist and SPEF
+underneath.
+
+The kit ships a typical-corner Liberty of ``fakeregfile_128x64`` only, so the
+48 macros carry a 10% derate at SS and FF, and every figure that rests on them
+is an estimate (*Elephant-flow dispatcher: design specification*, section
+Memories). This covers the slice's SS and FF Liberty, every reported path
+that starts or ends at a macro, and the macros' share of the IR report.
+
+Reading the views
+=================
+
+The slice's Liberty is a timing model of the routed slice with its extracted
+parasitics, written one corner per session, because with several corners
+loaded every view got the slow clock to output. It has no input drivers, since
+the model would add a driver's delay to every arc, and the top times its own
+drivers into the slice pins. With drivers in, the FF view came out 25 ps
+optimistic for hold at the slice inputs. Every slice input carries a
+``max_transition`` of 320 ps, which the model writer leaves out and the view
+step adds. The macros' derate is inside the model, and the top applies the
+same 5% OCV to the slice as to its own cells.
+
+The top is signed off with these views and with a flat check, which reads
+the netlists and parasitics of both levels and times setup and hold at SS and
+FF and insertion and skew at SS, TT and FF. It can read a boundary path worse
+than the views do, as the hold misses under Known misses show.
+
+Clocks
+======
+
+=========  ==================  ==================  =============================
+Clock      func                shift               Uncertainty (setup, hold)
+=========  ==================  ==================  =============================
+``clk``    900 MHz (1.111 ns)  100 MHz (10 ns)     35 ps, 8 ps
+``pclk``   100 MHz (10 ns)     100 MHz (10 ns)     35 ps, 8 ps
+=========  ==================  ==================  =============================
+
+``pclk`` is asynchronous to ``clk``. Signals cross between them only in the
+APB handshake and in the core reset's synchronizer on ``pclk``. The handshake
+holds its data stable until the other side has synchronized, and the
+constraints bound each direction to one core period with no hold check.
+Both clocks enter on the west edge, and ``clk`` is the first pin from the
+southwest corner.
+
+Insertion is at most 595 ps and skew at most 100 ps, measured flat over every
+register and macro clock pin of both levels. The specification gives 330 ps
+to the top (clock port to slice clock pin) and 230 ps to the slice, and the
+top balances its registers to the slice registers' arrival, not to the slice
+clock pins (*Elephant-flow dispatcher: design specification*, section
+Clocking). No insertion figure is given for ``pclk``.
+
+===========================  ======  ======  ==========  ==========
+Figure (run T12b with S12)   Target  SS      TT          FF
+===========================  ======  ======  ==========  ==========
+Flat insertion (ps)          595     621.3   520.2       467.2
+Flat skew (ps)               100     116.2   99.4        89.6
+Port-register skew (ps)      55.6    50.0    not given   not given
+Clock pin slew (ps)          60      pass    64.6        pass
+===========================  ======  ======  ==========  ==========
+
+Resets and test
+===============
+
+Both resets are asynchronous at the pins, active low, and pass a two-flop
+synchronizer in their own domain. They then act synchronously, because the
+ASAP7 scan flops have no asynchronous reset. The constraints bound each reset
+pin to one core period (1,111 ps), with clock latency left out and no hold
+check.
+
+============  ======  ============================  ===============================
+Reset         Clock   Minimum low time              Takes effect
+============  ======  ============================  ===============================
+``rst_n``     clk     36 ``clk`` cycles (40 ns)     Top at the 3rd ``clk`` edge,
+                                                    slices at the 5th
+``presetn``   pclk    4 ``pclk`` periods (40 ns)    Up to 3 ``pclk`` edges
+============  ======  ============================  ===============================
+
+A core reset loses every descriptor in flight, so the packet buffer and the
+engines must be reset with it (*Elephant-flow dispatcher: interface
+specification*, section Resets).
+
+The block is full scan with 37 chains. Bits 4p+3 to 4p of ``scan_in`` and
+``scan_out`` are the four chains of slice p and bits 35 to 32 the top's core
+chains, all on ``clk``, and bit 36 is the top's ``pclk`` chain. Both clocks
+shift at 10 ns with ``scan_en`` high. ``test_mode`` is held high for the whole
+scan test and bypasses both reset synchronizers and the slice's boundary
+reset register. The chains of run T12b hold 84 to 2,297 flops, 57,592 in
+all, and four of them invert end to end. In the late-change revision one
+chain of each slice is one flop longer.
+
+Port timing
+===========
+
+Each budget is the external delay, counted from the mean clock arrival at the
+block's registers of the port's clock, and applies to both directions of the
+interface. The chip's own registers are thus assumed to be clocked at the same
+moment as the block's port registers, not at the ``clk`` pin. Their mean
+arrival was 596.9 ps at SS in T12b and is not given at TT or FF. Minimum
+delays are zero. Every input, clocks included, is assumed driven by a
+``BUFx2_ASAP7_75t_R``, and every port carries a load of 10 fF.
+
+================  ===========================================  =====  ========  ======
+Interface         Ports                                        Clock  External  Inside
+                                                                      (ps)      (ps)
+================  ===========================================  =====  ========  ======
+Ingress           ``pb_in_valid``, ``pb_in_desc`` in,          clk    500       576
+                  ``pb_in_ready`` out
+Egress            ``pb_out_ready`` in, ``pb_out_valid``,       clk    450       626
+                  ``pb_out_desc``, ``pb_out_verdict`` out
+Engine dispatch   ``eng_disp_credit`` in, ``eng_disp_valid``,  clk    610       466
+                  ``eng_disp_data`` out
+Engine return     ``eng_ret_valid``, ``eng_ret_data`` in,      clk    555       521
+                  ``eng_ret_ready`` out
+APB               ``apb_*``                                    pclk   4,000     5,965
+Test              ``scan_en``, ``test_mode``, ``scan_in``,     clk    5,000
+                  ``scan_out``                                        (shift)
+================  ===========================================  =====  ========  ======
+
+The test ports get half a period of their clock (chain 36 on ``pclk``) and
+are timed in the shift mode only. In the functional mode ``scan_en`` and
+``test_mode`` are held at zero and the scan ports are left untimed. Every
+output is driven by a register, and no input reaches an output without one.
+
+The delays are set through the sign-off command's SDC helper
+(``at_mean_arrival``), which measures the mean register arrival on the
+layout that is loaded. The handed-over SDC reads that helper from the
+sign-off command's installation, so a tool without it must be given the same
+delays against the measured arrival by hand.
+
+Power
+=====
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Signals
+use M1 to M7, and M8 and M9 carry power only. The top's grid reaches each
+slice's M6 straps and the spine's own grid through M7.
+
+======  ==========================================================  =======
+Layer   Straps of each supply                                       Pitch
+======  ==========================================================  =======
+M7      0.608 um, in groups of four (VDD, VSS, VDD, VSS) 0.2 um     5.4 um
+        apart, centred on the slices' middles
+M8, M9  2.0 um                                                      5.4 um
+======  ==========================================================  =======
+
+The block's static drop of 3% at the 0.7 V typical corner is shared between
+the levels:
+
+==================  ======================  ============  ====================
+Figure              Value                   Limit         Run
+==================  ======================  ============  ====================
+Top static drop     1.59% VDD, 1.53% VSS    2% (14 mV)    T12b, at 507.2 mW
+Slice static drop   0.73% (5.1 mV)          1% (7 mV)     S12, at 59.8 mW
+Macro power         3 mW each (144 mW)                    assumed
+==================  ======================  ============  ====================
+
+The top's figure assumes flip-chip bumps over the block on a square array
+of 43.2 um pitch with 16 um pads, VDD and VSS alternating like a
+checkerboard and a VDD bump about half a pitch from the southwest corner.
+Each column stands midway between a VDD and a VSS strap, so that a pad covers
+three M9 straps of its own supply, each fed at three points 6 um apart. That
+gives 52 bumps and 468 feed points a supply (*Elephant-flow dispatcher:
+design specification*, section Power grid and IR drop, and *Top power grid*,
+section Fix).
+
+Spare bits and the late-change revision
+=======================================
+
+The late change makes the four counter adders of each slice saturate at
+0xFFFFFFFF instead of wrapping, and adds a sticky meter-saturated bit per
+slice. The base already carries its pins and register bits.
+
+================================  ==========================  ==========================
+Item                              Base                        Late-change revision
+================================  ==========================  ==========================
+Output ``status_spare``           Tied low                    Meter-saturated bit
+Input ``status_spare_clear``      Driven from bit 5 of        Clears the bit
+                                  ``SLICE_CLEAR``, unread
+Bit 24 of ``SLICE_STATE[p]``      Reads 0                     Reads the bit of slice p
+Bit 5 of ``SLICE_CLEAR[p]``       Write 1 has no effect       Write 1 clears the bit
+Sketch counters                   Wrap                        Saturate
+================================  ==========================  ==========================
+
+The bit is set by the edge that ends S3 of a live update whose add carries
+out in any of the four rows, and stays set until a write of 1 to bit 5 of
+``SLICE_CLEAR`` or a core reset. A clear and a saturating add at the same
+edge leave it set, and the epoch pulse does not touch it (*Elephant-flow
+dispatcher: design specification*, section Behaviour of the late-change
+revision). The ``ID`` register reads 0x4C424401 in both revisions.
+
+The revision keeps the macros, the pins and their order, the outline, the
+clock tree and the power grid of the base. It adds or moves at most 300 cells
+a slice, its new flop joins an existing clock leaf and scan chain, and the
+top gains only the read bit's gates. It must be signed off again at the same
+targets. It has not been built yet, so none of its figures is given.
+
+Known misses
+============
+
+The design is not signed off. The slice is signed off on run S12 (SIGNOFF
+PASS). The top's latest whole sign-off run, on T12b, gives SIGNOFF FAIL, and
+it passes the deck, routing, LVS, IR drop and the electrical limits. These misses are open (*Dufur-LBD elephant-flow dispatcher*, section
+Open items):
+
+===================  ========================================  ===========  ==============
+Check                Figure                                    Limit        Run
+===================  ========================================  ===========  ==============
+Setup, SS, func      -14.3 ps on 1 of 20,477 endpoints,        0 ps         T12b
+                     ``eng_disp_credit[15]``
+Hold, FF             -3.2 ps on 16 endpoints (-17.0 ps in      0 ps         T12b
+                     all), status clear bits into the slices
+Flat setup, SS       -47.1 ps (TNS -251.8 ps), the same        0 ps         T12b with S12
+                     credit input
+Flat hold, FF        -14.3 ps in both modes                    0 ps         T12b with S12
+===================  ========================================  ===========  ==============
+
+The flat insertion and skew at SS and the clock pin slew at TT miss as given
+under Clocks (slew on 10 of 9,272 pins). The setup miss is an engine credit
+input, so the 610 ps dispatch budget does not yet hold on it. The flat hold
+miss is the status clear path into slice 3, which sign-off times at -3.2 ps
+with the slice's view. ``make signoff`` has not yet been run end to end from
+a clean checkout. Every figure in these notes will change with the next runs,
+and the records in *Sign-off runs* and *Runs* hold the current ones.
