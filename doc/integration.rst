@@ -28,7 +28,7 @@ LEF of the slice                                      Abstract of the routed sli
 Liberty of the slice            SS, TT, FF            Timing model of the routed slice
 Netlists of both levels                               Final netlists with the scan chains stitched
 SPEF of both levels             SS, TT, FF            Parasitics of the routed layouts
-SDC of both levels              func, shift           With the constraint files they read
+SDC of both levels              func, shift           Whole, as the sign-off read them (effective)
 Timing reports                  func and shift at     Setup and hold
                                 SS, TT and FF
 IR report                                             Static drop on VDD and VSS
@@ -158,11 +158,11 @@ are timed in the shift mode only. In the functional mode ``scan_en`` and
 ``test_mode`` are held at zero and the scan ports are left untimed. Every
 output is driven by a register, and no input reaches an output without one.
 
-The delays are set through the sign-off command's SDC helper
-(``at_mean_arrival``), which measures the mean register arrival on the
-layout that is loaded. The handed-over SDC reads that helper from the
-sign-off command's installation, so a tool without it must be given the same
-delays against the measured arrival by hand.
+The project's constraints set these delays through the sign-off command's
+SDC helper (``at_mean_arrival``), which measures the mean register arrival on
+the layout that is loaded. The handed-over SDC files are the whole
+constraints as the sign-off run read them, with each delay written out
+against a reference register's clock pin, so they read in any tool.
 
 Power
 =====

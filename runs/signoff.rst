@@ -476,3 +476,47 @@ netlists, after the second swap stage, and passed:
 T12's chains were stitched again by its tree stage. The same simulation on
 T12's final netlists (swaps without clock cells) also passed, with the same
 line.
+
+Flat timing against the top's own run (T12b)
+--------------------------------------------
+
+The flat check read T12b 32.8 ps worse in setup and 11.1 ps worse in hold
+than the top's sign-off run. Both differences were traced path by path.
+
+*Hold into the slices.* The worst flat path runs from
+``gen_column[1].status_clear_q[7]_reg`` through an inverter to
+``status_clear[2]`` of slice 3 and on to ``promo_refused[0]_reg``:
+
+.. code-block:: text
+
+                               flat (sta, both netlists)   top's run (slice view)
+   data at the slice pin       442.5 ps                    442.5 ps
+   requirement at the pin      128.1 ps after the pin's    117.0 ps (library hold
+                               clock (clock 162.1, data    time of the view)
+                               40.8, hold 6.8)
+   slack                       -14.3 ps                    -3.2 ps
+
+The slice's views were written with a BUFx2 driving every data input, and
+``write_timing_model`` adds that driver's delay to the input's arcs. A fast
+view written again from S12 without the input drivers gives
+``status_clear[2]`` a hold requirement of 120.4 ps where the old one gave
+95.6 ps (first table entry), and its setup requirement falls by the same 25
+ps. With views written that way, the same T12b database reads -6.7 ps of
+hold at FF in the top's own timing (33 endpoints under zero, all into slices
+2 and 3, with the flow's extraction), so 7.6 ps of the flat difference on
+this path remain untraced. The views are now written without input drivers
+(``constraints/dispatcher_slice.common.tcl``), and run T13's hold stage
+repairs against them.
+
+*Setup on the engine credit input.* The port budgets are counted from the
+mean clock arrival at the block's registers. In the flat check that mean
+covers all 57,604 clock pins, most of them in the slices, and comes to
+669.4 ps at SS (late); in the top's own run it covers the top's 9,280
+register pins and comes to 636.5 ps. The input's external delay therefore
+starts 32.9 ps later in the flat check, against the same capture register
+(``u_engine_credit.credit_q[15]_reg``, clock at 558.2 ps), which is the whole
+difference (-47.1 against -14.3 ps). The top's registers sit early on the
+block's mean because the skew across the hierarchy is 116.2 ps at SS, so the
+flat setup miss on inputs into the spine is part of the insertion and skew
+miss. T13 moves the credit registers to their ports, where the path ends
+after about 20 um.
