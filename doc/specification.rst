@@ -1051,9 +1051,11 @@ The top's gate copies span at most 40 um and drive their flops with no tree
 below them. They are the x5 gate, which has the x3 gate's clock pin load and
 a third less output slew at 20 fF. With the x3 gate, the far flop of a copy
 with 17 flops saw 67.0 ps at TT in run T11, over sign-off's 60 ps limit for
-clock pins. The x5 gate brought it to 64.6 ps only (run T12), so the wire
-from the gate to its far flops sets the slew, and smaller copies are the
-next step.
+clock pins. The x5 gate brought it to 64.6 ps (run T12), but those pins were
+not behind a gate at all: a BUFx12 leaf of a small register tap stood 60 um
+from its ten flops, where the tree builder had left it at the tap. The tree
+stage now moves every leaf buffer that drives only flops and gates to the
+middle of its loads before legalisation (run T13).
 
 
 Timing budgets

@@ -58,9 +58,11 @@ proc row_carry {row counter counter_plain sum sum_plain} {
 # high) takes the carry qualified by the half select, since its net also carries the other half's word.
 proc saturate {row bit net plain carry_name half} {
   upvar 1 $carry_name carry
+  # The row's carry reads the sum's top bit itself, so the patch's own gates keep the unsaturated net.
+  # Moving them too would close a loop through the carry.
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {![$iterm isOutputSignal] && ![string match eco_* [[$iterm getInst] getName]]} {
       lappend loads $iterm
     }
   }
@@ -147,7 +149,7 @@ proc nearest_free_flop {x y} {
 # ahead of that flop in the chain.
 proc meter_flop {carries live live_plain reset reset_plain} {
   set carry_nets [lmap carry $carries {dict get $carry carry}]
-  set any [gate OR4x1_ASAP7_75t_R any_carry [list A [lindex $carry_nets 0] B [lindex $carry_nets 1] \
+  set any [gate OR4x1_ASAP7_75t_SL any_carry [list A [lindex $carry_nets 0] B [lindex $carry_nets 1] \
     C [lindex $carry_nets 2] D [lindex $carry_nets 3]]]
   set live [literal $live $live_plain live_high]
   set reset [literal $reset $reset_plain reset_high]
@@ -157,8 +159,8 @@ proc meter_flop {carries live live_plain reset reset_plain} {
 
   set state_inverted [patch_net meter_saturated_qn]
   set keep [gate NOR2x1_ASAP7_75t_R keep [list A $state_inverted B $clear]]
-  set next [gate AO21x1_ASAP7_75t_R next [list A1 $live A2 $any B $keep]]
-  set data [gate AND2x2_ASAP7_75t_R data [list A $reset B $next]]
+  set next [gate AO21x1_ASAP7_75t_SL next [list A1 $live A2 $any B $keep]]
+  set data [gate AND2x2_ASAP7_75t_SL data [list A $reset B $next]]
   set state [gate INVx1_ASAP7_75t_R state [list A $state_inverted]]
 
   # Spare output, tied low in the base

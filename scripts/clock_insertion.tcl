@@ -86,6 +86,36 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     puts [format "  %4.0f-%4.0f ps %6d" [expr {$index * $bin}] [expr {($index + 1) * $bin}] $count]
   }
 
+  # Parts of the insertion: the slices' clock pins, each slice's registers after its own pin, and the
+  # top's registers
+  set slice_pins [get_pins -quiet u_slice*/clk]
+  if {$clock eq "clk" && [llength $slice_pins]} {
+    set pin_arrival [dict create]
+    foreach pin $slice_pins {
+      dict set pin_arrival [lindex [split [get_full_name $pin] /] 0] [expr {[rise_arrival $pin] - $start}]
+    }
+    set inside {}
+    set top {}
+    foreach entry $sorted {
+      lassign $entry arrival name
+      set owner [lindex [split $name /] 0]
+      if {[dict exists $pin_arrival $owner] && [string first / $name] > 0} {
+        lappend inside [expr {$arrival - [dict get $pin_arrival $owner]}]
+      } else {
+        lappend top $arrival
+      }
+    }
+    foreach {part values} [list "slice clock pins" [dict values $pin_arrival] "slice registers after their pin" $inside \
+        "top registers" $top] {
+      if {[llength $values] == 0} {
+        continue
+      }
+      set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+      puts [format "  part %-32s mean %6.1f min %6.1f max %6.1f ps over %d" $part $mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+  }
+
   set faults {}
   if {$high > $insertion_limit} {
     lappend faults "insertion over $insertion_limit ps"
