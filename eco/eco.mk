@@ -230,13 +230,16 @@ $(ECO_CHECKS)/dispatcher.v: $(ECO_TOP_BUILD)/6_final.odb scripts/scan_shift_netl
 	SCAN_DB=$< SCAN_NETLIST=$@.part $(OPENROAD) -no_init -no_splash -exit scripts/scan_shift_netlist.tcl > $(@D)/netlist_top.log 2>&1
 	mv $@.part $@
 
-eco-scan-shift: $(ECO_CHECKS)/dispatcher_slice.v $(ECO_CHECKS)/dispatcher.v
-	status=0; \
-	$(PYTHON) scripts/scan_shift.py $(ECO_CHECKS)/dispatcher_slice.v --top dispatcher_slice --chains 4 \
-		--work $(ECO_CHECKS)/scan_slice || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(ECO_CHECKS)/dispatcher.v $(ECO_CHECKS)/dispatcher_slice.v --top dispatcher \
-		--chains 37 --work $(ECO_CHECKS)/scan_top || status=1; \
-	exit $$status
+.PHONY: eco-scan-shift-slice eco-scan-shift-top
+eco-scan-shift-slice: $(ECO_CHECKS)/dispatcher_slice.v
+	$(PYTHON) scripts/scan_shift.py $< --top dispatcher_slice --chains 4 --work $(ECO_CHECKS)/scan_slice
+
+eco-scan-shift-top: $(ECO_CHECKS)/dispatcher.v $(ECO_CHECKS)/dispatcher_slice.v
+	$(PYTHON) scripts/scan_shift.py $^ --top dispatcher --chains 37 --work $(ECO_CHECKS)/scan_top
+
+eco-scan-shift:
+	status=0; $(MAKE) --no-print-directory eco-scan-shift-slice || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift-top || status=1; exit $$status
 
 # Cells that the change added or moved in the slice, at most 300, and a limit of 10 that must fail
 eco-count: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb

@@ -376,9 +376,36 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers, no judged deck error
      - 10,987 um2 of cells; IR 1.59% VDD, 1.53% VSS at 507.2 mW; port skew 50.0 ps at SS
+   * - S12 trials
+     - slice
+     - tree stage on S12's placement, gates driving their flops (five trials)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - mean register arrival 268.6 to 282.9 ps against 336.7 ps (flow timing); gate clock pins 125 to 158 ps of slew at SS
+   * - E1
+     - slice, late change
+     - patch stage on S12 (165 cells added, 1 removed, 0 moved, 311 nets routed again), final; not signed off
+     - -52.7 (flow constraints, meter flop, a loop through the carry)
+     - -98.4 (flow constraints)
+     - +3.6 (flow)
+     - not measured
+     - 0 router markers
+     - 3,538 s patch stage, 12.6 GB peak
+   * - E2
+     - slice, late change
+     - E1 with the loop removed, final, GDS, sign-off run, SIGNOFF PASS except the record (then run with it)
+     - +21.1 (func)
+     - 0
+     - +4.3 (FF)
+     - not measured
+     - 0 router markers, no judged deck error
+     - cells_added 165, cells_moved 0; sketch loop +119.9 ps at SS (base +237.1)
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11).
+*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1, E2) and *Top closure after T12b* (T13).
 
 *Routing fixes* traces every congestion and pin-access fix of both levels, from S7 to T12, to its figures before and after.
