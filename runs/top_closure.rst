@@ -40,3 +40,51 @@ tree and the chains ran under jemalloc, and the timing repair after the tree
 then crashed in ``sta::Search::deletePaths``. The preload is now private to
 the route stages, and T13 went on from the repair stage. Its route's first
 pass peaked at 32.5 GB and held 4.2 GB after it (T12: 33.2 GB and 31.0 GB).
+
+Run T13
+-------
+
+T13 ran from global placement on S12 with the scripts at commit 578f198 and
+the route preload made private (b55f103 has the same flow). Its stages, with
+T12's figures where they compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T13
+     - T12
+   * - global route, setup on the flow's constraints (scan outputs)
+     - -125.2 ps, no overflow
+     - -82.0 ps, no overflow
+   * - hold stage, buffers
+     - 1,673
+     - 1,680
+   * - slew stage, buffers
+     - 940
+     - 963
+   * - detailed route, markers after pass 0, 1, 2
+     - 23,900, 4,063, 3,061
+     - 25,664, 4,005, 3,152
+   * - detailed route, wall time at eight threads
+     - 8,480 s
+     - 8,853 s
+   * - detailed route, peak memory
+     - 38.6 GB (passes 0 to 6: 32.8 GB)
+     - 44.8 GB
+   * - memory held between passes
+     - 3.1 to 4.2 GB
+     - 27.4 to 32.3 GB
+   * - swap stage, hold at FF on the flow's extraction
+     - +4.4 ps (182 cells slower, 327 faster)
+     - -3.2 ps
+   * - final stage, mean register arrival after the clock pin
+     - 566.7 ps
+     - not recorded here
+
+The route's peak now comes from its stubborn-tile pass, whose workers take
+large regions: 38.6 GB at eight threads, where the earlier passes peaked at
+32.8 GB. That is under the machine's 48 GB without a swap file, but not well
+under it, and a thread count of four for that pass alone would need a second
+router call, which starts again from a whole first pass (see the patch stage
+in *Late change on the routed slice and top*).

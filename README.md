@@ -64,14 +64,16 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 Tools needed, all on the path: `signoff` (the project's sign-off command),
 Verilator 5, Icarus Verilog, Yosys with `read_slang`, OpenROAD with `sta`,
 OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7
-platform and KLayout, Python 3.11, and, for `make model` only, Rumur (Debian
-package `rumur`).
+platform and KLayout, Python 3.11, jemalloc for the detailed router (Debian
+package `libjemalloc2`), and, for `make model` only, Rumur (Debian package
+`rumur`).
 
 The test command, which CI runs:
 
     make test
 
-It runs the reference-model unit tests, `signoff run --only
+Its steps run side by side, each with its log and exit status in
+`build/test/`. It runs the reference-model unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the four-state reset check
 and its damaged copy, the slice flow through the clock tree and scan chains,
 `signoff run --early` on the placed slice and on the top's synthesized
@@ -84,8 +86,10 @@ Other targets:
 |---|---|
 | `make final-slice` | slice synthesis, floorplan, grid, scan flops, placement, clock tree, chains, routing, fill, GDS |
 | `make final-top SLICE_VIEW_STAGE=final` | slice views from the routed slice, then the same stages for the top |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks |
-| `make views` | hand-off views in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC) |
+| `make signoff` | both levels from a clean checkout to GDS, the late-change revision on top of them, `signoff run` for the four configurations, and the project's own checks of both revisions |
+| `make views`, `make views-eco` | hand-off views of the base in `build/handoff/base` and of the late-change revision in `build/handoff/eco` (GDS, LEF, Liberty, netlists, SPEF per corner, SDC per mode, timing and IR reports) |
+| `make eco-slice`, `make eco-top` | the late-change revision: the patches in `eco/` on a copy of the sources, then the patch stage on the base's routed slice and top |
+| `make eco-checks` | the revision's own checks: its saturation run on both RTLs, four-state reset, scan shift, flat timing and insertion, sketch loop margin, cells added or moved |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | four-state reset check, scan shift simulation of every chain |
 | `make flat-timing`, `make clock-insertion` | flat timing across both levels at SS and FF, insertion and skew at SS, TT and FF |
 | `make rules-final` | floorplan, scan and SLVT rules of both routed levels |
