@@ -149,10 +149,20 @@ foreach {clock first count} $domains {
     set end [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $ordered $start $end]
 
-    # A synchroniser's first stage may be metastable, so it never drives a scan output. It swaps with
-    # the flop before it, which keeps the chain's length and strip.
-    if {[string match *stage1_q* [[lindex $members end] getName]]} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    # A synchroniser's first stage may be metastable, so it never drives a scan output. The last flop
+    # that is no first stage moves to the end, which keeps the chain's length and strip. Swapping the
+    # last two alone left u_apb_reset.stage1_q_reg at the end of chain 36 in run T13, behind another
+    # first stage.
+    set last [lindex $members end]
+    if {[string match *stage1_q* [$last getName]]} {
+      set index [llength $members]
+      while {[incr index -1] >= 0 && [string match *stage1_q* [[lindex $members $index] getName]]} {}
+      if {$index < 0} {
+        error "chain $chain on $clock holds only synchroniser first stages"
+      }
+      set moved [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend members $moved
     }
 
     set port [expr {$first + $chain}]
