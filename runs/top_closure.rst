@@ -88,3 +88,65 @@ large regions: 38.6 GB at eight threads, where the earlier passes peaked at
 under it, and a thread count of four for that pass alone would need a second
 router call, which starts again from a whole first pass (see the patch stage
 in *Late change on the routed slice and top*).
+
+T13's sign-off run (``signoff run signoff/dispatcher.toml -j 8 --record``,
+S12's slice) failed four checks. Two of them only because pending rows had
+nothing left under them: setup, hold and the clocks now pass.
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed   fail pending/*: nothing fails under the pending row dispatcher:slack
+   FAIL  clocks       16 of 17 items passed   fail pending/*: nothing fails under the pending row dispatcher:clocks
+   FAIL  crossings    8 of 9 items passed     fail reset/presetn: presetn to u_apb_reset.stage1_q_reg: stage 1 of 2
+                                              (u_apb_reset.stage1_q_reg) must feed one flip-flop of its own clock and
+                                              nothing else, and feeds scan_out[36], u_apb_reset.stage2_q_reg
+   FAIL  levels       0 of 1 items passed     fail dispatcher_slice: no run of its own has judged this GDS
+   PASS  drc, lvs, routing, electrical, ir, power, equiv, rtl, gatesim, mutants, coverage, bench, sdc, constrained
+   figures: setup_slack_ns=0.015624 hold_slack_ns=0.004369 cell_area_um2=11019 power_mw=28.669
+
+Setup at SS is +15.6 ps (T12b: -14.3 ps on the credit input) and hold at FF
++4.4 ps (T12b: -3.2 ps). The tree stage's chain order had left the APB
+chain ending on a synchroniser's first stage: the rule that swapped the last
+two flops found two first stages there. The chain order is fixed in
+``flow/scripts/scan_chains.tcl`` for later trees, and run T13c mends T13's
+routed chain with the patch stage. ``levels`` failed because T13's build
+folder held no sign-off run of the slice (S12's run was made in another
+folder), and without it the top's power figure counts the top alone
+(28.7 mW, against 507.2 mW with the slices in T12b). S12's run is linked into
+the build folder for T13c.
+
+The project's own checks on T13 with S12:
+
+.. code-block:: text
+
+   CLOCK_INSERTION FAIL corner=slow clock=clk max=591.6 min=482.9 skew=108.6 reason="skew over 100.0 ps"
+     part slice clock pins                 mean  339.6 min  329.7 max  353.0 ps over 8
+     part slice registers after their pin  mean  223.7 min  160.2 max  239.0 ps over 48416
+     part top registers                    mean  534.0 min  482.9 max  563.9 ps over 9188
+   CLOCK_INSERTION PASS corner=typ  clock=clk max=491.6 min=399.4 skew=92.3
+   CLOCK_INSERTION PASS corner=fast clock=clk max=439.1 min=356.0 skew=83.1
+   FLAT_TIMING FAIL mode=func  corner=slow setup=-32.7 hold=29.5 tns=-277.7
+   FLAT_TIMING PASS mode=shift corner=slow setup=4356.8 hold=29.5
+   FLAT_TIMING FAIL mode=func  corner=fast setup=176.0 hold=-3.1
+
+The insertion limit is met at every corner for the first time (591.6 ps at
+SS, T12b: 621.3 ps), but the skew at SS is 108.6 ps. The parts show why: the
+slices' registers arrive at 563 ps on average (339.6 + 223.7) and the top's
+at 534.0 ps, 29 ps early, and the earliest top registers are the engine
+credit registers that now stand in the north strip (``credit_q[0]`` at
+482.9 ps). The tap balance after the tree aims the top's registers at the
+slice's published figure of 254.9 ps after its pin, which is a late arrival
+with the slice's own clock driver, while the flat check counts 223.7 ps
+midway between early and late. Aiming the register branch about 25 ps later
+would bring the skew to about 85 ps with the insertion unchanged.
+
+The flat setup miss is no longer the credit input. The worst path runs from
+``pb_in_valid[0]`` into slice 0 to the enable of the intake clock gate
+(``u_slice0/_55657_``), whose clock arrives 120 ps before the block's mean:
+the input's external delay starts at the flat mean of 641.5 ps (late), and
+the gate's clock is at 521.7 ps. The top's own run does not see it, since its
+reference mean leaves the slices' registers out. A later top branch raises the
+top's reference too, so the top's run would then show this path; the gate's
+early clock is the slice's (its gates stand at the top of their trees), which
+the trials of gates driving their flops address. The flat hold miss is down
+to -3.1 ps on the return inputs of slices 2 and 3 (T12b: -14.3 ps).

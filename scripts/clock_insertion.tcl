@@ -87,12 +87,18 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
 
   # Parts of the insertion: the slices' clock pins, each slice's registers after its own pin, and the
-  # top's registers
+  # top's registers. A slice pin is timed at the output of the buffer that drives it, because the
+  # timer gives a hierarchical pin no arrival of its own.
   set slice_pins [get_pins -quiet u_slice*/clk]
   if {$clock eq "clk" && [llength $slice_pins]} {
     set pin_arrival [dict create]
     foreach pin $slice_pins {
-      dict set pin_arrival [lindex [split [get_full_name $pin] /] 0] [expr {[rise_arrival $pin] - $start}]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        puts "CLOCK_INSERTION FAIL corner=$corner clock=$clock max=n/a min=n/a skew=n/a reason=\"no single driver of [get_full_name $pin]\""
+        exit 1
+      }
+      dict set pin_arrival [lindex [split [get_full_name $pin] /] 0] [expr {[rise_arrival $driver] - $start}]
     }
     set inside {}
     set top {}
