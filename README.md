@@ -20,19 +20,24 @@ fill the spine, and its M7 wires (orange) cross the slices to the engine ports
 on the north edge and the packet-buffer ports on the south edge. Power straps
 are left out.
 
-**The design is not signed off.** The slice is signed off. Its whole
-sign-off run on the routed slice of run S12 gives SIGNOFF PASS, and the
-project's own checks pass on it alone. The top's latest whole sign-off run,
-on run T12b (T12's routed top after its swap and final stages were run again
-without clock cells), gives SIGNOFF FAIL with two checks open (the third
-failure is a pending row that had nothing left under it and is removed). It
-passes the deck, routing, LVS, IR drop (1.59% at worst) and every slew and
-capacitance limit. It misses setup by 14.3 ps on one engine credit input,
-hold at FF by 3.2 ps on 16 status clear inputs of the slices, and clock pin
-slew at TT (64.6 ps against 60) on 10 pins. The project's flat checks on T12b miss the
-insertion limit (621.3 ps at SS) and the skew limit (116.2 ps at SS), and
-flat setup and hold. These misses stand in `signoff/pending` with their
-figures. The scan shift simulation of all 37 top chains passes on T12b.
+**The design is not signed off.** The slice is signed off: its whole
+sign-off run on the routed slice of run S12 gives SIGNOFF PASS. The top's
+latest whole sign-off run, on run T13, passes setup at SS (+15.6 ps), hold
+at FF (+4.4 ps), the clock checks (clock pin slew and port skew), the deck,
+routing, LVS, IR and every electrical limit. It fails on one scan chain that
+ends on a synchroniser's first stage (`crossings`), which run T13c mends on
+the routed database, and on the slice's sign-off run missing from T13's build
+folder (`levels`). The project's flat checks on T13 meet the insertion limit
+at every corner (591.6 ps at SS against 595) but miss the skew at SS (108.6 ps
+against 100), flat setup at SS (-32.7 ps, a slice's clock gate enable) and
+flat hold at FF (-3.1 ps). These misses stand in `signoff/pending` with their
+figures.
+
+The late change is built as a second revision from patches in `eco/` and a
+patch stage on the base's routed databases. Its slice (run E2, 165 cells
+added and none moved) gives SIGNOFF PASS, with the patched layout proven
+equivalent to the patched RTL; its top (the one read bit) is scripted but not
+yet routed.
 
 ## Targets and results
 
@@ -46,7 +51,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | -14.3 ps setup at SS on 1 of 20,477 endpoints (an engine credit input), -3.2 ps hold at FF on 16 endpoints, routed and extracted by the sign-off run; flat across both levels -47.1 ps setup at SS, -14.3 ps hold at FF (T11: -12.1 ps setup, +6.7 ps hold in sign-off) | T12b |
+| Core clock, top | 900 MHz (1.111 ns) | +15.6 ps setup at SS, +4.4 ps hold at FF, routed and extracted by the sign-off run; flat across both levels -32.7 ps setup at SS, -3.1 ps hold at FF (T12b: -14.3 and -3.2 ps, flat -47.1 and -14.3 ps) | T13 |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
@@ -54,10 +59,11 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | SLVT share | at most 35% of cells | slice 17.1%, top 12.0% of 64,840 cells routed | S12, T12b |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 621.3 and 116.2 ps (both missed), TT 520.2 and 99.4 ps, FF 467.2 and 89.6 ps, over every register and macro clock pin of both levels (T11: 602.2 and 93.7 ps at SS) | T12b with S12 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507 mW from a 43.2 um bump array | S12, T12b |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.6 and 108.6 ps (skew missed), TT 491.6 and 92.3 ps, FF 439.1 and 83.1 ps, over every register and macro clock pin of both levels (T12b: 621.3 and 116.2 ps at SS) | T13 with S12 |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507 mW from a 43.2 um bump array (T13's run counted the top's own 28.7 mW only, since its build folder held no slice run) | S12, T12b |
 | DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
 | Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
+| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E2 |
 
 ## Using the repository
 
@@ -116,21 +122,22 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-The top's misses on run T12b, as `signoff/pending` holds them:
+The top's misses on run T13, as `signoff/pending` holds them, and what else is
+open:
 
-- Setup at SS, -14.3 ps on 1 of 20,477 endpoints, the engine credit input
-  `eng_disp_credit[15]` through five BUFx16f repeaters.
-- Hold at FF, -3.2 ps on 16 endpoints (-17.0 ps in all), the status clear
-  bits from the column registers into the slices. Their register and inverter
-  are already the slowest flavour, so they need a delay cell, which takes a
-  routing change.
-- Clock pin slew at TT, 64.6 ps against 60 ps on 10 of 9,272 pins behind an
-  x5 clock gate copy (the same in T12).
-- Flat timing across both levels with S12, -47.1 ps of setup at SS and
-  -14.3 ps of hold at FF.
-- Flat insertion and skew at SS with S12, 621.3 ps against 595 ps and
-  116.2 ps against 100 ps. Both pass at TT and FF.
-
-The late change (saturating counters) is in progress as patches in `eco/`
-and has not been built yet. `make signoff` has not yet been run end to end
-from a clean checkout.
+- Scan chain 36 ends on a synchroniser's first stage in T13 (`crossings`).
+  The chain order is fixed for later trees, and run T13c mends T13's routed
+  chain with the patch stage.
+- Flat skew at SS, 108.6 ps against 100 ps: the top's registers arrive 29 ps
+  before the slices' on average. Insertion is within 595 ps at every corner.
+- Flat setup at SS, -32.7 ps, from `pb_in_valid[0]` to the enable of slice 0's
+  intake clock gate, whose clock comes early inside the slice; flat hold at
+  FF, -3.1 ps on return inputs of slices 2 and 3.
+- The late change's top (one read bit) is scripted but not routed or signed
+  off.
+- The detailed route of the top peaks at 38.6 GB at eight threads (T13),
+  under the machine's 48 GB but not well under it.
+- `make signoff` has not yet been run end to end from a clean checkout.
+- The coverage exclusion in `dispatch_queue` still rests on its written
+  argument: a bench assertion on that branch would have to reach inside the
+  design, which the sign-off's bench rules forbid, and the RTL is frozen.
