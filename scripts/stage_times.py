@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Wall time and peak memory of each flow stage, from the .time files that the stages leave in logs/.
 
-Prints a reStructuredText table for the run records: python3 scripts/stage_times.py BUILD_DIR [...]
+Prints a reStructuredText table for the run records: python3 scripts/stage_times.py [LABEL=]BUILD_DIR [...]
 """
 
 import re
@@ -25,23 +25,24 @@ def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
     found = []
-    for build in sys.argv[1:]:
+    for argument in sys.argv[1:]:
+        label, _, build = argument.rpartition("=")
         rows = stages(build)
         if not rows:
             sys.exit(f"stage_times: no stage times under {build}/logs")
-        found.append((build, rows))
+        found.append((label or Path(build).name, rows))
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print("   * - Level")
+    print("   * - Run")
     print("     - Stage")
     print("     - Wall time (s)")
     print("     - Peak memory (GB)")
     total = 0.0
-    for build, rows in found:
+    for label, rows in found:
         for stage, seconds, memory, failed in rows:
             total += seconds
-            print(f"   * - {Path(build).name}")
+            print(f"   * - {label}")
             print(f"     - {stage}{' (failed)' if failed else ''}")
             print(f"     - {seconds:,.0f}")
             print(f"     - {memory:.1f}")
