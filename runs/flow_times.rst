@@ -151,6 +151,4 @@ this machine against the five it should. The top's detailed route (2.4 h)
 and the slice's (1.0 h) are the largest parts, and the late change's patch
 stage costs as much as the slice's route, because the router makes a whole
 first pass over the slice however few nets changed (*Late change on the
-routed slice and top*). The slice and the top's placement could run side by
-side, since the top's placement needs only the slice's abstract, which
-would save about half an hour.
+routed slice and top*).

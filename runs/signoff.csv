@@ -1,19 +1,19 @@
 name,figure,value
 dispatcher,bench_cycles,6862
 dispatcher,bench_port_mdesc_per_s,706.3
-dispatcher,cell_area_um2,10987.4
+dispatcher,cell_area_um2,11018.6
 dispatcher,core_area_um2,189761
 dispatcher,die_area_um2,191701
 dispatcher,excepted_endpoints,5516
 dispatcher,exceptions,12
-dispatcher,hold_slack_ns,-0.00317
+dispatcher,hold_slack_ns,0.004369
 dispatcher,max_delays_ns,11.111
 dispatcher,period_ns,1.111
-dispatcher,power_mw,507.172
-dispatcher,setup_slack_ns,-0.014278
+dispatcher,power_mw,28.6685
+dispatcher,setup_slack_ns,0.015624
 dispatcher,synth_cells,48194
-dispatcher,timed_endpoints,44326
-dispatcher,wire_length_um,1.48718e+06
+dispatcher,timed_endpoints,44316
+dispatcher,wire_length_um,1.49134e+06
 dispatcher_slice,bench_cycles,6862
 dispatcher_slice,bench_port_mdesc_per_s,706.3
 dispatcher_slice,cell_area_um2,4944.69
