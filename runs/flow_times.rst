@@ -10,6 +10,7 @@ route), the top's are run T13's from global placement on (eight threads;
 floorplan and grid are T12's, since T13 started after them), and the late
 change's are run E2's (seven threads). The sign-off runs come on top: about
 45 minutes for the top at eight jobs and 20 minutes for the slice at seven.
+
 .. list-table::
    :header-rows: 1
 

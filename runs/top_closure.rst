@@ -109,7 +109,10 @@ Setup at SS is +15.6 ps (T12b: -14.3 ps on the credit input) and hold at FF
 chain ending on a synchroniser's first stage: the rule that swapped the last
 two flops found two first stages there. The chain order is fixed in
 ``flow/scripts/scan_chains.tcl`` for later trees, and run T13c mends T13's
-routed chain with the patch stage. ``levels`` failed because T13's build
+routed chain with the patch stage (``make patch-top
+PATCH_EDITS=flow/scripts/patch_chain_end.tcl``). The project's floorplan
+rules on T13 reject the chain as well (``FAIL chains: chain 36 does not end
+on a synchroniser's first stage``, 31 passed, 1 failed). ``levels`` failed because T13's build
 folder held no sign-off run of the slice (S12's run was made in another
 folder), and without it the top's power figure counts the top alone
 (28.7 mW, against 507.2 mW with the slices in T12b). S12's run is linked into
@@ -150,3 +153,20 @@ top's reference too, so the top's run would then show this path; the gate's
 early clock is the slice's (its gates stand at the top of their trees), which
 the trials of gates driving their flops address. The flat hold miss is down
 to -3.1 ps on the return inputs of slices 2 and 3 (T12b: -14.3 ps).
+
+Run T13c
+--------
+
+T13c is T13 with the APB chain's end mended on the routed database. The
+edits moved ``u_apb_reset.stage2_q_reg`` behind the first stage, which
+changed three nets and no cell:
+
+.. code-block:: text
+
+   Chain end: scan_out[36] now ends on u_apb_reset.stage2_q_reg after u_apb_reset.stage1_q_reg
+   Patch: 0 cells added, 0 removed, 0 moved, 0 resized, 3 nets to route again
+
+As in the slice's patch, the router's first pass went over the whole die
+(248 markers after it, about 50 minutes at seven threads), and its second
+pass does the same. The route, the final stage and the sign-off run had not
+finished when these records were written, so T13's figures stand.

@@ -25,8 +25,9 @@ sign-off run on the routed slice of run S12 gives SIGNOFF PASS. The top's
 latest whole sign-off run, on run T13, passes setup at SS (+15.6 ps), hold
 at FF (+4.4 ps), the clock checks (clock pin slew and port skew), the deck,
 routing, LVS, IR and every electrical limit. It fails on one scan chain that
-ends on a synchroniser's first stage (`crossings`), which run T13c mends on
-the routed database, and on the slice's sign-off run missing from T13's build
+ends on a synchroniser's first stage (`crossings`), which the patch stage
+mends on the routed database in run T13c (its route had not finished when
+this was written), and on the slice's sign-off run missing from T13's build
 folder (`levels`). The project's flat checks on T13 meet the insertion limit
 at every corner (591.6 ps at SS against 595) but miss the skew at SS (108.6 ps
 against 100), flat setup at SS (-32.7 ps, a slice's clock gate enable) and
@@ -127,7 +128,8 @@ open:
 
 - Scan chain 36 ends on a synchroniser's first stage in T13 (`crossings`).
   The chain order is fixed for later trees, and run T13c mends T13's routed
-  chain with the patch stage.
+  chain with the patch stage; its route and sign-off run had not finished
+  when this was written. The project's floorplan rules reject the chain too.
 - Flat skew at SS, 108.6 ps against 100 ps: the top's registers arrive 29 ps
   before the slices' on average. Insertion is within 595 ps at every corner.
 - Flat setup at SS, -32.7 ps, from `pb_in_valid[0]` to the enable of slice 0's
