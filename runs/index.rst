@@ -376,6 +376,15 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers, no judged deck error
      - 10,987 um2 of cells; IR 1.59% VDD, 1.53% VSS at 507.2 mW; port skew 50.0 ps at SS
+   * - T13
+     - top
+     - from global placement on S12: views without input drivers, credit registers at their ports, leaf clock buffers at their flops, router on jemalloc; routed (0 markers), swaps, GDS, sign-off run, SIGNOFF FAIL (crossings, levels, two stale pending rows)
+     - +15.6 (func); flat func -32.7
+     - 0 (func); flat func -277.7
+     - +4.4 (FF); flat -3.1 (FF)
+     - 0
+     - 0 router markers, no judged deck error
+     - 11,019 um2 of cells; route 8,480 s, 38.6 GB peak; flat insertion 591.6 ps, skew 108.6 ps at SS
    * - S12 trials
      - slice
      - tree stage on S12's placement, gates driving their flops (five trials)
