@@ -173,12 +173,38 @@ every gate to the middle of its flops, as the top already does.
      - 305.1
      - 126.5 (a gate's clock pin)
 
+   * - direct, moved
+     - ICGx3, 24 flops, 40 um
+     - 24 sinks, 40 um; gates in clusters of 4 within 15 um
+     - 273.1
+     - 221.5
+     - 305.4
+     - 84.1 (a gate's clock pin)
+   * - direct, moved
+     - ICGx3, 24 flops, 40 um
+     - 24 sinks, 40 um; gates in clusters of 3 within 12 um
+     - 272.1
+     - 228.2
+     - 298.3
+     - 83.9 (a gate's clock pin)
+   * - direct, moved
+     - ICGx3, 24 flops, 40 um
+     - 24 sinks, 40 um; gates in clusters of 2 within 10 um
+     - 283.5
+     - 241.3
+     - 304.8
+     - 77.1 (a flop behind a gate)
+
 Driving the flops straight from their gates takes 55 to 68 ps off the mean
 arrival, which is what the flat budget needs. None of the trials is usable
 yet. The gates' own clock pins see up to 130 ps of slew at SS, against the
 sign-off limit of 60 ps at TT, because the root net's tree reaches the 253
-gate copies with an average of 131 um of wire a sink. Smaller clusters on the
-root net did not change the worst pin. The next trial should put the gate
-copies' clock pins on the register net, so that they are clustered with the
-flops around them. No nested gates were found (every gate's output drives
+gate copies with an average of 131 um of wire a sink. The builder puts the
+gates on its macro tree (``Clock net "clk" for macros has 253 sinks``),
+whose clusters the sink-clustering settings do not reach. Its own settings
+(``-macro_clustering_size``, ``-macro_clustering_max_diameter``) bring the
+gates' clock pins to 84 ps at SS with clusters of three or four, and with
+clusters of two the worst pin becomes a flop behind an x3 gate at 77 ps.
+Sign-off's limit is 60 ps at TT, which is about 70 ps at SS, so the next
+trials are clusters of two with smaller gate copies, each judged at TT. No nested gates were found (every gate's output drives
 flops only).
