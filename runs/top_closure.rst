@@ -132,6 +132,12 @@ The project's own checks on T13 with S12:
    FLAT_TIMING PASS mode=shift corner=slow setup=4356.8 hold=29.5
    FLAT_TIMING FAIL mode=func  corner=fast setup=176.0 hold=-3.1
 
+The scan shift simulation of all 37 chains on T13's final netlists passes:
+
+.. code-block:: text
+
+   scan-shift: PASS, 37 chains of 84 to 2297 flops (57592 in all, 4 inverting) shifted 4610 cycles as traced
+
 The insertion limit is met at every corner for the first time (591.6 ps at
 SS, T12b: 621.3 ps), but the skew at SS is 108.6 ps. The parts show why: the
 slices' registers arrive at 563 ps on average (339.6 + 223.7) and the top's
