@@ -385,6 +385,15 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers, no judged deck error
      - 11,019 um2 of cells; route 8,480 s, 38.6 GB peak; flat insertion 591.6 ps, skew 108.6 ps at SS
+   * - T13c
+     - top
+     - T13 with the APB chain's end mended by the patch stage (3 nets), final, GDS, sign-off run, SIGNOFF PASS
+     - +15.6 (func)
+     - 0 (func)
+     - +4.2 (FF)
+     - 0
+     - 0 router markers, no judged deck error
+     - patch stage 6,318 s, 38.0 GB; floorplan rules pass; power 507.3 mW
    * - S12 trials
      - slice
      - tree stage on S12's placement, gates driving their flops (five trials)

@@ -6,14 +6,14 @@ dispatcher,core_area_um2,189761
 dispatcher,die_area_um2,191701
 dispatcher,excepted_endpoints,5516
 dispatcher,exceptions,12
-dispatcher,hold_slack_ns,0.004369
+dispatcher,hold_slack_ns,0.004212
 dispatcher,max_delays_ns,11.111
 dispatcher,period_ns,1.111
-dispatcher,power_mw,28.6685
-dispatcher,setup_slack_ns,0.015624
+dispatcher,power_mw,507.279
+dispatcher,setup_slack_ns,0.015555
 dispatcher,synth_cells,48194
 dispatcher,timed_endpoints,44316
-dispatcher,wire_length_um,1.49134e+06
+dispatcher,wire_length_um,1.49162e+06
 dispatcher_slice,bench_cycles,6862
 dispatcher_slice,bench_port_mdesc_per_s,706.3
 dispatcher_slice,cell_area_um2,4944.69

@@ -172,7 +172,19 @@ changed three nets and no cell:
    Chain end: scan_out[36] now ends on u_apb_reset.stage2_q_reg after u_apb_reset.stage1_q_reg
    Patch: 0 cells added, 0 removed, 0 moved, 0 resized, 3 nets to route again
 
-As in the slice's patch, the router's first pass went over the whole die
-(248 markers after it, about 50 minutes at seven threads), and its second
-pass does the same. The route, the final stage and the sign-off run had not
-finished when these records were written, so T13's figures stand.
+As in the slice's patch, the router's first two passes went over the whole
+die (248 and 229 markers, 50 and 45 minutes at seven threads), and the
+stubborn-tile pass cleared the last M1 and M2 spacing markers. The patch
+stage took 6,318 s with a peak of 38.0 GB. The floorplan rules then pass on
+both levels (32 and 26 checks), and the whole sign-off run on T13c with S12
+gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  crossings, slack, clocks, electrical, drc, lvs, routing, ir, power, levels, mutants, ...
+   SIGNOFF PASS dispatcher: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.015555 hold_slack_ns=0.004212 power_mw=507.28 cell_area_um2=11018.6
+
+The project's flat checks were run on T13, whose final files differ from
+T13c's in the three scan nets only, and they still miss the skew at SS and
+flat setup and hold (above).

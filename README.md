@@ -20,19 +20,16 @@ fill the spine, and its M7 wires (orange) cross the slices to the engine ports
 on the north edge and the packet-buffer ports on the south edge. Power straps
 are left out.
 
-**The design is not signed off.** The slice is signed off: its whole
-sign-off run on the routed slice of run S12 gives SIGNOFF PASS. The top's
-latest whole sign-off run, on run T13, passes setup at SS (+15.6 ps), hold
-at FF (+4.4 ps), the clock checks (clock pin slew and port skew), the deck,
-routing, LVS, IR and every electrical limit. It fails on one scan chain that
-ends on a synchroniser's first stage (`crossings`), which the patch stage
-mends on the routed database in run T13c (its route had not finished when
-this was written), and on the slice's sign-off run missing from T13's build
-folder (`levels`). The project's flat checks on T13 meet the insertion limit
-at every corner (591.6 ps at SS against 595) but miss the skew at SS (108.6 ps
-against 100), flat setup at SS (-32.7 ps, a slice's clock gate enable) and
-flat hold at FF (-3.1 ps). These misses stand in `signoff/pending` with their
-figures.
+**The design is not signed off**, because the project's own flat checks
+still miss, but the sign-off command passes both levels. The slice's whole
+sign-off run on run S12 and the top's on run T13c (T13 with one scan chain's
+end mended on the routed database) both give SIGNOFF PASS: setup at SS
++15.6 ps, hold at FF +4.2 ps, the clock checks, the deck, routing, LVS, IR
+drop and every electrical limit. The project's flat checks on T13 (the same
+layout but for three scan nets) meet the insertion limit at every corner
+(591.6 ps at SS against 595) but miss the skew at SS (108.6 ps against 100),
+flat setup at SS (-32.7 ps, a slice's clock gate enable) and flat hold at FF
+(-3.1 ps). These misses stand in `signoff/pending` with their figures.
 
 The late change is built as a second revision from patches in `eco/` and a
 patch stage on the base's routed databases. Its slice (run E2, 165 cells
@@ -52,7 +49,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | +15.6 ps setup at SS, +4.4 ps hold at FF, routed and extracted by the sign-off run; flat across both levels -32.7 ps setup at SS, -3.1 ps hold at FF (T12b: -14.3 and -3.2 ps, flat -47.1 and -14.3 ps) | T13 |
+| Core clock, top | 900 MHz (1.111 ns) | +15.6 ps setup at SS, +4.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13c); flat across both levels -32.7 ps setup at SS, -3.1 ps hold at FF (T12b: -14.3 and -3.2 ps, flat -47.1 and -14.3 ps) | T13c, flat on T13 |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
@@ -123,13 +120,9 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-The top's misses on run T13, as `signoff/pending` holds them, and what else is
-open:
+The misses of the project's own checks on run T13, as `signoff/pending`
+holds them, and what else is open:
 
-- Scan chain 36 ends on a synchroniser's first stage in T13 (`crossings`).
-  The chain order is fixed for later trees, and run T13c mends T13's routed
-  chain with the patch stage; its route and sign-off run had not finished
-  when this was written. The project's floorplan rules reject the chain too.
 - Flat skew at SS, 108.6 ps against 100 ps: the top's registers arrive 29 ps
   before the slices' on average. Insertion is within 595 ps at every corner.
 - Flat setup at SS, -32.7 ps, from `pb_in_valid[0]` to the enable of slice 0's
