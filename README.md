@@ -58,7 +58,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
 | Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.6 and 108.6 ps (skew missed), TT 491.6 and 92.3 ps, FF 439.1 and 83.1 ps, over every register and macro clock pin of both levels (T12b: 621.3 and 116.2 ps at SS) | T13 with S12 |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507 mW from a 43.2 um bump array (T13's run counted the top's own 28.7 mW only, since its build folder held no slice run) | S12, T12b |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array | S12, T13c |
 | DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
 | Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
 | Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E2 |
