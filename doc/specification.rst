@@ -1024,10 +1024,13 @@ free flop with delay buffers to match the deepest gated branch. The flow
 therefore splits each gate by location into copies of at most 24 flops before
 the tree is built, which keeps each gated branch to one small level. The
 tree's buffers and the gate copies are SLVT. The measured slice tree puts the
-mean register arrival 255 ps after the clock pin (slow corner, routed, run
+mean register arrival 237.5 ps after the clock pin (slow corner, routed, run
 S12), against 305 ps with LVT buffers and gates (run S11) and the 230 ps
 planned, and the sign-off run measures 46 ps of skew inside the slice. The top
 balances its registers to the figure that the slice's final stage writes out.
+That stage times the clock pin as the top drives it, from an SLVT BUFx16f.
+With the SDC's BUFx2 on the pin the first buffer saw a slow edge and the
+figure came out 254.9 ps, 17.4 ps late.
 
 The top's trunk runs from the clock pin up the west strip to the spine and
 east along it to the middle. Its repeaters are SLVT BUFx16f, the first at the
@@ -1045,7 +1048,14 @@ the middle reaches the top's own flops and gates, and gets delay buffers
 ahead of its tree until the top's mean register arrival equals the slices'
 pin arrival plus the slice's own figure. The tree stage sets them with
 placement wires, and the global route stage sets them again with its own
-estimates, which time the long clock wires on the layers they take.
+estimates, which time the long clock wires on the layers they take. Neither
+estimate is close enough. On run T13 the global route's estimate put the
+slice pins 27 ps early and the top's registers 10 ps late against
+extraction, so the routed top registers came out 30.8 ps ahead of the slice
+registers and the flat skew was 108.6 ps. A patch stage after the route
+therefore sets the branch's delay once more on extracted wires, with BUFx4
+cells ahead of the branch's root and only the changed nets routed again
+(one cell on T13).
 
 The top's gate copies span at most 40 um and drive their flops with no tree
 below them. They are the x5 gate, which has the x3 gate's clock pin load and
@@ -1125,7 +1135,19 @@ the south edge to the pin edge of a north-row slice (10 um strip, 101.8 um of
 south slice and 122.5 um of spine). The ingress share cannot grow, because
 ``pb_in_valid`` reaches the enable of the intake clock gate, whose check is
 made against the gate's early clock. A trial at 350 ps missed that check by
-83 ps once the slice's tree was built. The engine and APB ports end on top registers and the top
+83 ps once the slice's tree was built.
+
+Hold padding eats into that share. The hold stage repairs every input
+against a minimum delay 45 ps below zero, because its placement estimate of
+the input wires was not trusted, and on run T13 ``pb_in_valid[0]`` carried
+four hold buffers worth 180 ps at SS while sign-off still found 59.9 ps of
+hold slack on it at FF. The flat check then missed setup into slice 0's
+intake gate by 32.7 ps. The patch stage after the route takes hold buffers
+out of each ingress input's buffer chain again, the slowest first, as long as
+the input keeps 45 ps of hold slack at FF and TT in the flow's timing. The
+flow's timing reads the route's single extraction at every corner and gave
+that input 22 ps more hold slack than sign-off, so 45 ps in the flow leaves
+about 23 ps at sign-off. The engine and APB ports end on top registers and the top
 keeps all of their time.
 
 .. list-table:: Port budgets (ps)

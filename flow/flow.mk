@@ -96,6 +96,8 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/scripts/detail_rou
 	$(call SLICE_STAGE,5_2_route,detail_route.tcl)
 
 # Fill, final database, netlist, DEF and extracted timing
+# The top drives the slice's clock pin from an SLVT BUFx16f beside it.
+$(SLICE_BUILD)/6_final.odb: export CLOCK_PIN_DRIVER = BUFx16f_ASAP7_75t_SL
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_2_route.odb flow/scripts/final.tcl $(SLICE_CONSTRAINTS)
 	$(call SLICE_STAGE,6_final,final.tcl)
 

@@ -179,10 +179,31 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/route_extract.
 	$(call TOP_STAGE,5_3_extract,route_extract.tcl)
 	$(call TOP_STAGE,5_3_eco,route_eco.tcl)
 
+# Patch stage on extracted wires: the register branch's delay and the ingress hold buffers
+# (flow/scripts/patch_clock_balance.tcl). TOP_PATCH_EDITS can add edits for a fix found after the route,
+# as run T13c did with flow/scripts/patch_chain_end.tcl.
+TOP_PATCH_EDITS ?= flow/scripts/patch_clock_balance.tcl
+$(TOP_BUILD)/5_4_patch.odb: export SIGNAL_LAYERS = M2-M7
+$(TOP_BUILD)/5_4_patch.odb: export CLOCK_LAYERS = M4-M7
+$(TOP_BUILD)/5_4_patch.odb: export TOP_SIGNAL_LAYER = M7
+$(TOP_BUILD)/5_4_patch.odb: export OPEN_BLOCKS = dispatcher_slice
+$(TOP_BUILD)/5_4_patch.odb: export PATCH_START = $(TOP_BUILD)/5_3_eco.odb
+$(TOP_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(TOP_BUILD)/5_2_route.spef
+$(TOP_BUILD)/5_4_patch.odb: export PATCH_EDITS = $(TOP_PATCH_EDITS)
+$(TOP_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
+$(TOP_BUILD)/5_4_patch.odb: export SLICE_CLOCK_LATENCY = build/dispatcher_slice/6_clock_latency.txt
+# Input hold slack that the balance edits keep when they take hold buffers out (ps)
+$(TOP_BUILD)/5_4_patch.odb: export INPUT_HOLD_KEEP = 45
+$(TOP_BUILD)/5_4_patch.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
+$(TOP_BUILD)/5_4_patch.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/route_patch.tcl $(TOP_PATCH_EDITS) \
+		build/dispatcher_slice/6_clock_latency.txt $(TOP_SDC_FILES)
+	$(ROUTE_MALLOC_CHECK)
+	$(call TOP_STAGE,5_4_patch,route_patch.tcl)
+
 # Fill, final database, netlist, DEF and extracted timing
 $(TOP_BUILD)/6_final.odb: export FINAL_KEEP_MARKERS = 1
-$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_3_eco
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
+$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_patch
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_patch.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
 	$(call TOP_STAGE,6_final,final.tcl)
 
 # GDS, merged with the slice's own GDS
@@ -201,26 +222,3 @@ bumps: $(TOP_BUILD)/2_2_pdn.odb flow/scripts/bump_sources.tcl
 doc/images/dispatcher_routed.png: $(TOP_BUILD)/6_final.gds flow/scripts/gds_image.py
 	klayout -zz -r flow/scripts/gds_image.py -rd gds=$(TOP_BUILD)/6_final.gds \
 		-rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef -rd png=$@
-
-# Patch stage on the routed top, for a fix found after the route (PATCH_EDITS names the edits), then the
-# final stage and the GDS again. Run T13c took flow/scripts/patch_chain_end.tcl this way.
-.PHONY: patch-top
-patch-top: export SIGNAL_LAYERS = M2-M7
-patch-top: export CLOCK_LAYERS = M4-M7
-patch-top: export TOP_SIGNAL_LAYER = M7
-patch-top: export OPEN_BLOCKS = dispatcher_slice
-patch-top: export PATCH_START = $(TOP_BUILD)/5_3_eco.odb
-patch-top: export PATCH_SPEF = $(TOP_BUILD)/5_2_route.spef
-patch-top: export PATCH_STAGE = 5_4_patch
-patch-top: export FINAL_KEEP_MARKERS = 1
-patch-top: export ROUTED_STAGE = 5_4_patch
-patch-top: $(TOP_BUILD)/5_3_eco.odb
-	test -n "$(PATCH_EDITS)" || { echo "patch-top needs PATCH_EDITS"; exit 1; }
-	$(ROUTE_MALLOC_CHECK)
-	mkdir -p $(TOP_BUILD)/reports
-	export LD_PRELOAD=$(ROUTE_MALLOC) PATCH_EDITS=$(PATCH_EDITS); $(call TOP_STAGE,5_4_patch,route_patch.tcl)
-	$(call TOP_STAGE,6_final,final.tcl)
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_BUILD)/6_final.def $(TOP_RESULTS)/6_final.def
-	$(TOP_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(CURDIR)/build/dispatcher_slice/6_final.gds do-gds > $(TOP_BUILD)/logs/6_gds.log 2>&1
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds

@@ -72,6 +72,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Clock insertion
 # Mean clock arrival at the register and register file clock pins, counted from the first buffer at the
 # clock pin, with the late (slow corner) delays. The level above balances its own registers to it.
+# A level that the one above drives from a repeater beside its clock pin (CLOCK_PIN_DRIVER) is timed
+# with that repeater, because the SDC's BUFx2 gave the slice's tree a slow edge and put its registers
+# 17.4 ps later than under the top's BUFx16f (run S12: 254.9 against 237.5 ps).
+if {[info exists ::env(CLOCK_PIN_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(CLOCK_PIN_DRIVER) -pin Y [get_ports clk]
+}
 set port_arrival inf
 foreach pin [get_pins -of_objects [get_nets clk]] {
   set port_arrival [expr {min($port_arrival, [get_property $pin arrival_max_rise])}]

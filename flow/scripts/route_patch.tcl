@@ -1,6 +1,6 @@
 # Patch stage on a routed database: new or changed cells, then a new route of the changed nets only
 
-# The edits come from the script named by PATCH_EDITS (delay cells for hold, the late change's gates),
+# The edits come from the scripts named by PATCH_EDITS (delay cells for hold, the late change's gates),
 # sourced once the incremental global route has started. Cells that were there before stay where they
 # are: they are locked while the new cells are legalised. A net keeps its wires unless its pins changed
 # or a cell on it moved, so the detailed router lays only those nets and mends what they cross.
@@ -62,7 +62,9 @@ global_route -start_incremental
 foreach master $open_blocks {
   $master setType BLOCK
 }
-source $::env(PATCH_EDITS)
+foreach edits $::env(PATCH_EDITS) {
+  source $edits
+}
 
 # New cells start beside the pins they connect to
 # A new cell goes to the middle of its placed neighbours. Cells whose neighbours are all new wait for a
@@ -179,6 +181,13 @@ puts $counts "moved $moved"
 puts $counts "resized $resized"
 puts $counts "rerouted [llength $rerouted]"
 close $counts
+
+# A preview (PATCH_PREVIEW set) stops here with the edits' timing, where new nets have no wire yet
+if {[info exists ::env(PATCH_PREVIEW)]} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  exit
+}
 
 # Global route of the changed nets, then the detailed route
 foreach master $open_blocks {
