@@ -1052,10 +1052,18 @@ estimates, which time the long clock wires on the layers they take. Neither
 estimate is close enough. On run T13 the global route's estimate put the
 slice pins 27 ps early and the top's registers 10 ps late against
 extraction, so the routed top registers came out 30.8 ps ahead of the slice
-registers and the flat skew was 108.6 ps. A patch stage after the route
-therefore sets the branch's delay once more on extracted wires, with BUFx4
-cells ahead of the branch's root and only the changed nets routed again
-(one cell on T13).
+registers and the flat skew was 108.6 ps. A stage after the route therefore
+sets the clock once more on extracted wires, by flavour swaps of SLVT BUFx16f
+repeaters, whose LVT and RVT flavours have the same outline and pins, so no
+wire changes. First each slice pin's repeater takes the flavour that brings
+its pin closest to the latest pin (the routed pins spread over 25 ps on T13,
+12 ps after the swaps). Then the branch's root repeater and the three below it
+take the flavours that give the least skew over the top's registers and the
+slices' registers, whose earliest and latest arrival after the pin the
+slice's final stage writes out with its mean (168.7 and 253.5 ps on S12). The
+macro clock pins arrive earliest in the slice, so matching means alone left
+103.6 ps of flat skew (run T13e). On run T13f the root took RVT and the flat
+skew at SS came to 89.0 ps with 591.5 ps insertion.
 
 The top's gate copies span at most 40 um and drive their flops with no tree
 below them. They are the x5 gate, which has the x3 gate's clock pin load and
@@ -1142,12 +1150,14 @@ against a minimum delay 45 ps below zero, because its placement estimate of
 the input wires was not trusted, and on run T13 ``pb_in_valid[0]`` carried
 four hold buffers worth 180 ps at SS while sign-off still found 59.9 ps of
 hold slack on it at FF. The flat check then missed setup into slice 0's
-intake gate by 32.7 ps. The patch stage after the route takes hold buffers
-out of each ingress input's buffer chain again, the slowest first, as long as
-the input keeps 45 ps of hold slack at FF and TT in the flow's timing. The
+intake gate by 32.7 ps. The same stage after the route swaps the hold
+buffers of each ingress input's buffer chain to SLVT, the slowest first, as
+long as the input keeps 45 ps of hold slack at FF and TT in the flow's
+timing, counting half of each buffer's fast delay as lost. On
+``pb_in_valid[0]`` the swaps take 77 ps out at SS for 21 ps at FF. The
 flow's timing reads the route's single extraction at every corner and gave
-that input 22 ps more hold slack than sign-off, so 45 ps in the flow leaves
-about 23 ps at sign-off. The engine and APB ports end on top registers and the top
+that input 22 ps more hold slack than sign-off, so the kept slack covers
+that. The engine and APB ports end on top registers and the top
 keeps all of their time.
 
 .. list-table:: Port budgets (ps)

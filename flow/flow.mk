@@ -109,4 +109,4 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb
 	$(SLICE_ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(SLICE_BUILD)/logs/6_gds.log 2>&1
 	cp $(SLICE_RESULTS)/6_final.gds $@
 
-$(SLICE_BUILD)/6_clock_latency.txt: $(SLICE_BUILD)/6_final.odb
+$(SLICE_BUILD)/6_clock_latency.txt $(SLICE_BUILD)/6_clock_range.txt: $(SLICE_BUILD)/6_final.odb

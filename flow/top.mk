@@ -179,31 +179,19 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/route_extract.
 	$(call TOP_STAGE,5_3_extract,route_extract.tcl)
 	$(call TOP_STAGE,5_3_eco,route_eco.tcl)
 
-# Patch stage on extracted wires: the register branch's delay and the ingress hold buffers
-# (flow/scripts/patch_clock_balance.tcl). TOP_PATCH_EDITS can add edits for a fix found after the route,
-# as run T13c did with flow/scripts/patch_chain_end.tcl.
-TOP_PATCH_EDITS ?= flow/scripts/patch_clock_balance.tcl
-$(TOP_BUILD)/5_4_patch.odb: export SIGNAL_LAYERS = M2-M7
-$(TOP_BUILD)/5_4_patch.odb: export CLOCK_LAYERS = M4-M7
-$(TOP_BUILD)/5_4_patch.odb: export TOP_SIGNAL_LAYER = M7
-$(TOP_BUILD)/5_4_patch.odb: export OPEN_BLOCKS = dispatcher_slice
-$(TOP_BUILD)/5_4_patch.odb: export PATCH_START = $(TOP_BUILD)/5_3_eco.odb
-$(TOP_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(TOP_BUILD)/5_2_route.spef
-$(TOP_BUILD)/5_4_patch.odb: export PATCH_EDITS = $(TOP_PATCH_EDITS)
-$(TOP_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
-$(TOP_BUILD)/5_4_patch.odb: export SLICE_CLOCK_LATENCY = build/dispatcher_slice/6_clock_latency.txt
-# Input hold slack that the balance edits keep when they take hold buffers out (ps)
-$(TOP_BUILD)/5_4_patch.odb: export INPUT_HOLD_KEEP = 45
-$(TOP_BUILD)/5_4_patch.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
-$(TOP_BUILD)/5_4_patch.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/route_patch.tcl $(TOP_PATCH_EDITS) \
-		build/dispatcher_slice/6_clock_latency.txt $(TOP_SDC_FILES)
-	$(ROUTE_MALLOC_CHECK)
-	$(call TOP_STAGE,5_4_patch,route_patch.tcl)
+# Register branch and ingress hold delay on extracted wires, by flavour swaps (no new wire)
+$(TOP_BUILD)/5_4_balance.odb: export SLICE_CLOCK_LATENCY = build/dispatcher_slice/6_clock_latency.txt
+$(TOP_BUILD)/5_4_balance.odb: export SLICE_CLOCK_RANGE = build/dispatcher_slice/6_clock_range.txt
+# Input hold slack that the swaps keep (ps)
+$(TOP_BUILD)/5_4_balance.odb: export INPUT_HOLD_KEEP = 45
+$(TOP_BUILD)/5_4_balance.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/clock_balance.tcl \
+		build/dispatcher_slice/6_clock_latency.txt build/dispatcher_slice/6_clock_range.txt $(TOP_SDC_FILES)
+	$(call TOP_STAGE,5_4_balance,clock_balance.tcl)
 
 # Fill, final database, netlist, DEF and extracted timing
 $(TOP_BUILD)/6_final.odb: export FINAL_KEEP_MARKERS = 1
-$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_patch
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_patch.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
+$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_balance
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_balance.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
 	$(call TOP_STAGE,6_final,final.tcl)
 
 # GDS, merged with the slice's own GDS

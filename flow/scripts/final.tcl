@@ -84,19 +84,29 @@ foreach pin [get_pins -of_objects [get_nets clk]] {
 }
 set total 0.0
 set count 0
+set earliest inf
+set latest -inf
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property $cell ref_name]]} {
     continue
   }
-  set total [expr {$total + [get_property $pin arrival_max_rise] - $port_arrival}]
+  set arrival [expr {[get_property $pin arrival_max_rise] - $port_arrival}]
+  set total [expr {$total + $arrival}]
+  set earliest [expr {min($earliest, $arrival)}]
+  set latest [expr {max($latest, $arrival)}]
   incr count
 }
 set mean [expr {$total / $count}]
-puts [format "Clock: mean register arrival %.1f ps after the clock pin, over %d clock pins" $mean $count]
+puts [format "Clock: mean register arrival %.1f ps after the clock pin (%.1f to %.1f ps), over %d clock pins" \
+  $mean $earliest $latest $count]
 set latency_file [open $build/6_clock_latency.txt w]
 puts $latency_file [format "%.1f" $mean]
 close $latency_file
+# The level above also needs the spread, to judge the skew across both levels
+set range_file [open $build/6_clock_range.txt w]
+puts $range_file [format "%.1f %.1f" $earliest $latest]
+close $range_file
 report_design_area
 
 # A level that sets FINAL_KEEP_MARKERS keeps its files with router markers left, so that sign-off can
