@@ -394,6 +394,42 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers, no judged deck error
      - patch stage 6,318 s, 38.0 GB; floorplan rules pass; power 507.3 mW
+   * - T13d
+     - top
+     - T13c with one branch delay cell and 449 ingress hold buffers removed by the patch stage; killed once out of memory, then routed clean and crashed writing the router's access points; no database
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - 0 markers after the eighth pass
+     - 37.2 GB peak
+   * - T13e
+     - top
+     - T13c with the clock balance stage (flavour swaps, no wire): branch root RVT and sub-branches LVT to match means, 613 ingress hold buffers to SLVT; final, GDS
+     - +11.9 (func, sign-off run stopped before drc)
+     - n/a
+     - +8.2 (FF)
+     - 0
+     - 0 router markers
+     - flat insertion 593.7 ps, skew 103.6 ps at SS
+   * - T13f
+     - top
+     - the stage with slice pin repeaters matched and the least-skew branch flavours (root RVT); final, GDS
+     - flat func -3.3
+     - flat func -3.9
+     - flat +1.9 (FF)
+     - 0
+     - 0 router markers
+     - flat insertion 591.5 ps, skew 89.0 ps at SS; floorplan rules pass
+   * - T13g
+     - top
+     - T13f with the engine return inputs' hold buffers to SLVT as well (1,385 on 517 inputs); final, GDS
+     - flat func +0.3
+     - 0
+     - flat +1.9 (FF)
+     - 0
+     - 0 router markers
+     - flat insertion 591.5 ps, skew 89.0 ps at SS; stage 670 s, 9.4 GB
    * - S12 trials
      - slice
      - tree stage on S12's placement, gates driving their flops (five trials)

@@ -188,3 +188,163 @@ gives SIGNOFF PASS:
 The project's flat checks were run on T13, whose final files differ from
 T13c's in the three scan nets only, and they still miss the skew at SS and
 flat setup and hold (above).
+
+Clock balance and ingress hold on extracted wires (T13d, T13e)
+--------------------------------------------------------------
+
+The flat checks on T13 left three misses, and all three come from how the
+flow judged the clock and the inputs before the route. We read T13's clock
+arrivals in the flow's timing at SS with three parasitic sources, on the
+same database before the route and after it:
+
+.. code-block:: text
+
+                          placement   global route   extracted
+   slice clock pins          433.1        381.0         407.8
+   top registers, mean       647.3        624.6         614.5
+   top registers, min        610.0        583.1         559.2
+   trunk end to west half     70.4         52.3          81.5
+
+The global route stage balances the register branch on its own estimate, and
+that estimate has the slice pins 27 ps early (the wide trunk nets are timed
+faster than they extract) and the top registers 10 ps late. The slice's own
+figure was off as well: the slice's final stage timed its clock pin driven by
+the SDC's BUFx2, which gave the first tree buffer a slow edge. Timed with the
+top's BUFx16f, S12's mean register arrival is 237.5 ps after the pin, not
+254.9 ps. On extracted wires the top's registers therefore sat 30.8 ps ahead
+of the slices' (645.3 against 614.5 ps), which is the skew miss, and the
+flat setup misses on the engine return inputs into top registers.
+
+The ingress misses are hold padding. The hold stage repairs every input
+against a minimum 45 ps below zero, and T13's sign-off run still found 28.1
+to 67.4 ps of hold slack on the inputs at FF. On ``pb_in_valid[0]`` four hold
+buffers took 180 ps at SS of the top's 250 ps share, and flat setup into
+slice 0's intake gate missed by 32.7 ps.
+
+Run T13d put both right with the patch stage: one BUFx4 ahead of the
+branch's root, and 449 hold buffers taken out of 210 ingress chains while
+each input kept 45 ps of hold in the flow's timing. The first attempt was
+killed by the kernel 15 minutes into the route (a trial beside it took
+31 GB), and the second routed clean (2,063 markers after the first pass, 0
+after the eighth, 37.2 GB peak) and then crashed while the router wrote back
+its access points:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Signal 11 received
+    2# odb::dbAccessPoint::destroy(odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+    3# odb::dbMPin::clearPinAccess(int) in /usr/local/bin/openroad.bin
+    5# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+
+The removed cells' pins still had access points from the earlier route, and
+the router met them again when it cleared its masters' access. No database
+was written. Run T13e does the same with flavour swaps, which change no
+wire and need no route (``flow/scripts/clock_balance.tcl``, stage
+``5_4_balance``, started from T13c's routed database). The branch's root
+repeater and the three below it took the flavours in order of delay until
+the top's mean register arrival met the slices':
+
+.. code-block:: text
+
+   Clock balance: slice registers at 645.3 ps, top registers at 614.5 ps with SL SL
+   Clock balance: top registers at 635.3 ps with R SL
+   Clock balance: top registers at 645.9 ps with R L
+   Hold trim: 613 hold buffers to SLVT on 213 ingress inputs
+
+The means met, and the skew still missed:
+
+.. code-block:: text
+
+   CLOCK_INSERTION FAIL corner=slow clock=clk max=593.7 min=490.1 skew=103.6 reason="skew over 100.0 ps"
+     part slice clock pins                 mean  339.6 min  329.6 max  352.9 ps over 8
+     part slice registers after their pin  mean  223.7 min  160.2 max  239.0 ps over 48416
+     part top registers                    mean  563.7 min  510.1 max  593.7 ps over 9188
+
+The earliest sink is now a register file clock pin in slice 5 (160 ps after
+its pin, on a slice pin 23 ps earlier than slice 3's), and the latest a top
+register. The slices alone spread over 101.5 ps, so balancing means cannot
+pass. Run T13f adds two things to the stage. The repeater beside each slice
+pin takes the flavour that brings its pin closest to the latest pin, and the
+branch's flavours are all timed and the set with the least skew over both
+levels is kept. For that the slice's final stage now writes the earliest and
+latest arrival after its pin as well (``6_clock_range.txt``, 168.7 and
+253.5 ps on S12):
+
+.. code-block:: text
+
+   Clock balance: clock_slices_u_slice5 R, slice pin at 410.1 ps (SL 397.1 ps, latest 422.0 ps)
+   Clock balance: slice registers 578.8 to 675.5 ps, mean 654.8 ps
+   Clock balance: root R, branches SL: top registers 580.3 to 667.6 ps (mean 635.3), skew 96.7 ps
+   Clock balance: root R, branches L: top registers 588.0 to 678.3 ps (mean 645.9), skew 99.5 ps
+   Clock balance: root and branches R and SL
+   Hold trim: 493 hold buffers to SLVT on 188 ingress inputs
+
+Six of the eight slice pins took RVT (two stayed SLVT), which narrowed the
+pins from 25 to 12 ps, and the branch took RVT at its root. The flat check on
+T13f with S12:
+
+.. code-block:: text
+
+   CLOCK_INSERTION PASS corner=slow clock=clk max=591.5 min=502.6 skew=89.0
+     part slice clock pins                 mean  348.2 min  341.4 max  352.9 ps over 8
+     part slice registers after their pin  mean  224.3 min  160.4 max  239.5 ps over 48416
+     part top registers                    mean  553.7 min  502.8 max  583.7 ps over 9188
+   CLOCK_INSERTION PASS corner=typ clock=clk max=491.6 min=409.4 skew=82.1
+
+The flat timing on T13f with S12 passed hold and missed setup at SS by
+3.3 ps on two engine return inputs into the return crossbar, behind three
+hold buffers each:
+
+.. code-block:: text
+
+   FLAT_TIMING FAIL mode=func  corner=slow setup=-3.3 hold=29.5 tns=-3.9 reason="setup slack below zero"
+   FLAT_TIMING PASS mode=func  corner=fast setup=177.5 hold=1.9 tns=0.0
+
+Run T13g takes the engine return inputs into the hold trim as well (1,385
+hold buffers to SLVT on 517 inputs, the clock swaps as in T13f), and every
+own check of the top passes on it:
+
+.. code-block:: text
+
+   CLOCK_INSERTION PASS corner=slow clock=clk max=591.5 min=502.6 skew=89.0
+   FLAT_TIMING PASS mode=func  corner=slow setup=0.3 hold=29.5 tns=0.0
+   FLAT_TIMING PASS mode=shift corner=slow setup=4357.6 hold=29.5 tns=0.0
+   FLAT_TIMING PASS mode=func  corner=fast setup=177.5 hold=1.9 tns=0.0
+   FLAT_TIMING PASS mode=shift corner=fast setup=4546.0 hold=1.9 tns=0.0
+
+The margins are thin. The worst flat setup path is now ``eng_ret_valid[15]``
+over 330 um of repeaters to its port register, with no hold buffer on it,
+and the worst flat hold path the top's return registers into slice 7
+(+1.9 ps). The flat checks read the flow's one extraction at every corner;
+they were not run on the sign-off run's parasitics. The stage took 530 to
+670 s and 9.4 GB, against 6,318 s and 38 GB for a patch route.
+
+.. list-table:: Flat checks at SS and FF, top with S12
+   :header-rows: 1
+
+   * - Run
+     - Insertion (ps)
+     - Skew (ps)
+     - Flat setup SS (ps)
+     - Flat hold FF (ps)
+   * - T13
+     - 591.6
+     - 108.6
+     - -32.7
+     - -3.1
+   * - T13e (means matched)
+     - 593.7
+     - 103.6
+     - not run
+     - not run
+   * - T13f (least skew, pins matched)
+     - 591.5
+     - 89.0
+     - -3.3
+     - +1.9
+   * - T13g (T13f, engine return inputs trimmed too)
+     - 591.5
+     - 89.0
+     - +0.3
+     - +1.9

@@ -146,10 +146,12 @@ foreach flavours {{SL SL} {L SL} {L L} {R SL} {R L} {L R} {R R}} {
 set_flavours {*}$best
 puts "Clock balance: root and branches [join $best { and }]"
 
-# Ingress hold buffers
-# Every hold buffer on an ingress input's buffer chain goes to SLVT, the one with most delay first,
-# while the input keeps INPUT_HOLD_KEEP ps of hold slack at the fast and typical corners. A swap is
-# counted as taking half the cell's fast delay out, more than the 22 to 37% seen on T13. This session
+# Input hold buffers
+# Every hold buffer on the buffer chain of an ingress or engine return input goes to SLVT, the one with
+# most delay first, while the input keeps INPUT_HOLD_KEEP ps of hold slack at the fast and typical
+# corners. A swap is counted as taking half the cell's fast delay out, more than the 22 to 37% seen on
+# T13. The engine return inputs joined after run T13f, whose flat setup missed by 3.3 ps on
+# eng_ret_data[442] behind three hold buffers. This session
 # reads the route's one extraction at every corner and gave pb_in_valid[0] 22 ps more hold slack than
 # sign-off (82.2 against 59.9 ps), so the kept slack covers that.
 read_parasitics $corners
@@ -181,7 +183,8 @@ proc cell_delay {inst kind} {
 
 set swaps {}
 set inputs 0
-foreach object [get_ports {pb_in_valid[*] pb_in_desc[*]}] {
+set trimmed_ports {pb_in_valid[*] pb_in_desc[*] eng_ret_valid[*] eng_ret_data[*]}
+foreach object [get_ports $trimmed_ports] {
   set port [get_full_name $object]
   set hold [sta::format_time [[find_timing_paths -from $object -path_delay min] slack] 3]
   set candidates {}
@@ -208,7 +211,7 @@ foreach inst $swaps {
   set master [[$inst getMaster] getName]
   $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
 }
-puts "Hold trim: [llength $swaps] hold buffers to SLVT on $inputs ingress inputs"
+puts "Hold trim: [llength $swaps] hold buffers to SLVT on $inputs inputs"
 read_parasitics $corners
 
 puts "After swaps"
@@ -216,11 +219,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 set worst_input inf
-foreach object [get_ports {pb_in_valid[*] pb_in_desc[*]}] {
+foreach object [get_ports $trimmed_ports] {
   set slack [sta::format_time [[find_timing_paths -from $object -path_delay min] slack] 3]
   set worst_input [expr {min($worst_input, $slack)}]
 }
-puts [format "Hold trim: worst ingress hold slack %.1f ps" $worst_input]
+puts [format "Hold trim: worst hold slack %.1f ps on those inputs" $worst_input]
 
 # Swaps change no wire, so the route's marker report stands for this stage too
 set markers [expr {[info exists ::env(BALANCE_DRC)] ? $::env(BALANCE_DRC) : "$build/reports/5_2_route_drc.rpt"}]

@@ -20,16 +20,17 @@ fill the spine, and its M7 wires (orange) cross the slices to the engine ports
 on the north edge and the packet-buffer ports on the south edge. Power straps
 are left out.
 
-**The design is not signed off**, because the project's own flat checks
-still miss, but the sign-off command passes both levels. The slice's whole
-sign-off run on run S12 and the top's on run T13c (T13 with one scan chain's
-end mended on the routed database) both give SIGNOFF PASS: setup at SS
-+15.6 ps, hold at FF +4.2 ps, the clock checks, the deck, routing, LVS, IR
-drop and every electrical limit. The project's flat checks on T13 (the same
-layout but for three scan nets) meet the insertion limit at every corner
-(591.6 ps at SS against 595) but miss the skew at SS (108.6 ps against 100),
-flat setup at SS (-32.7 ps, a slice's clock gate enable) and flat hold at FF
-(-3.1 ps). These misses stand in `signoff/pending` with their figures.
+**The design is not signed off**, because no `make signoff` has yet run
+from a clean checkout and the late change's top is not yet signed off. The
+sign-off command passes both levels of the base: the slice's whole run on
+run S12 and the top's on run T13c (T13 with one scan chain's end mended on
+the routed database) both give SIGNOFF PASS: setup at SS +15.6 ps, hold at FF
++4.2 ps, the clock checks, the deck, routing, LVS, IR drop and every
+electrical limit. Run T13g is T13c after the clock balance stage, which
+swaps the flavours of clock repeaters and input hold buffers on extracted
+wires and changes no wire. On it every own check of the top passes: flat
+insertion 591.5 ps and skew 89.0 ps at SS, flat setup +0.3 ps at SS and
+hold +1.9 ps at FF, and the floorplan rules.
 
 The late change is built as a second revision from patches in `eco/` and a
 patch stage on the base's routed databases. Its slice (run E2, 165 cells
@@ -49,7 +50,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | +15.6 ps setup at SS, +4.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13c); flat across both levels -32.7 ps setup at SS, -3.1 ps hold at FF (T12b: -14.3 and -3.2 ps, flat -47.1 and -14.3 ps) | T13c, flat on T13 |
+| Core clock, top | 900 MHz (1.111 ns) | +15.6 ps setup at SS, +4.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13c); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps) | T13c, flat on T13g |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
@@ -57,7 +58,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | SLVT share | at most 35% of cells | slice 17.1%, top 12.0% of 64,840 cells routed | S12, T12b |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.6 and 108.6 ps (skew missed), TT 491.6 and 92.3 ps, FF 439.1 and 83.1 ps, over every register and macro clock pin of both levels (T12b: 621.3 and 116.2 ps at SS) | T13 with S12 |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.5 and 89.0 ps, TT 491.6 and 82.1 ps, FF 439.1 and 77.1 ps, over every register and macro clock pin of both levels (T13: 591.6 and 108.6 ps at SS) | T13g with S12 |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array | S12, T13c |
 | DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
 | Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
@@ -120,19 +121,18 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 
 ## Open items
 
-The misses of the project's own checks on run T13, as `signoff/pending`
-holds them, and what else is open:
-
-- Flat skew at SS, 108.6 ps against 100 ps: the top's registers arrive 29 ps
-  before the slices' on average. Insertion is within 595 ps at every corner.
-- Flat setup at SS, -32.7 ps, from `pb_in_valid[0]` to the enable of slice 0's
-  intake clock gate, whose clock comes early inside the slice; flat hold at
-  FF, -3.1 ps on return inputs of slices 2 and 3.
+- The flat margins on T13g are thin: setup +0.3 ps at SS on an engine
+  return input's repeater chain, hold +1.9 ps at FF into slice 7. The flat
+  checks read the flow's extraction, not the sign-off run's.
 - The late change's top (one read bit) is scripted but not routed or signed
   off.
 - The detailed route of the top peaks at 38.6 GB at eight threads (T13),
   under the machine's 48 GB but not well under it.
-- `make signoff` has not yet been run end to end from a clean checkout.
+- `make signoff` has not yet been run end to end from a clean checkout. The
+  clock balance stage has run on T13c's patched database only; a clean build
+  runs it on the swap stage's output.
+- A patch route that removes cells crashed the router while it wrote back
+  its access points (run T13d), so the clock balance uses flavour swaps.
 - The coverage exclusion in `dispatch_queue` still rests on its written
   argument: a bench assertion on that branch would have to reach inside the
   design, which the sign-off's bench rules forbid, and the RTL is frozen.
