@@ -1151,9 +1151,9 @@ the input wires was not trusted, and on run T13 ``pb_in_valid[0]`` carried
 four hold buffers worth 180 ps at SS while sign-off still found 59.9 ps of
 hold slack on it at FF. The flat check then missed setup into slice 0's
 intake gate by 32.7 ps. The same stage after the route swaps the hold
-buffers of each ingress input's buffer chain to SLVT, the slowest first, as
-long as the input keeps 45 ps of hold slack at FF and TT in the flow's
-timing, counting half of each buffer's fast delay as lost. On
+buffers of each ingress and engine return input's buffer chain to SLVT, the
+slowest first, as long as the input keeps 45 ps of hold slack at FF and TT
+in the flow's timing, counting half of each buffer's fast delay as lost. On
 ``pb_in_valid[0]`` the swaps take 77 ps out at SS for 21 ps at FF. The
 flow's timing reads the route's single extraction at every corner and gave
 that input 22 ps more hold slack than sign-off, so the kept slack covers
