@@ -430,6 +430,15 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers
      - flat insertion 591.5 ps, skew 89.0 ps at SS; stage 670 s, 9.4 GB
+   * - E3
+     - top, late change
+     - patch stage on T13f (23 cells added, 39 nets routed again), flavours matched to T13g (892 cells), final, GDS, sign-off run fails electrical (slew); drc, mutants and the verdict were still running when recorded
+     - +16.5 (func); flat func -93.7
+     - flat func -94.3
+     - +7.9 (FF); flat +1.7 (FF)
+     - 0
+     - 0 router markers
+     - patch stage 6,330 s, 33.7 GB peak; flat insertion 593.1 ps, skew 90.6 ps at SS
    * - S12 trials
      - slice
      - tree stage on S12's placement, gates driving their flops (five trials)

@@ -124,7 +124,63 @@ inverts, since every SDFH stage inverts:
    scan-shift: PASS, 4 chains of 1510 to 1511 flops (6041 in all, 1 inverting) shifted 3038 cycles as traced
    reset-x: PASS, 601 clk and 66 pclk cycles without X or Z, ID read 4c424401, descriptor returned by engine 0
 
-Not yet run on the revision: flat timing and clock insertion across its two
-levels, and the scan shift of its top, since its top is not built. The top of the revision (the read bit,
-``eco/patch_top.tcl``) was tried on T12b's database without routing, where
-it adds 23 cells, and has not been routed or signed off.
+Top: run E3 on T13g
+-------------------
+
+The top's part of the change is the read bit of ``SLICE_STATE``
+(``eco/patch_top.tcl``): a BUFx4 beside each slice's ``status_spare`` pin, a
+mux tree of AO22 cells on the register address and an OR into bit 24 of the
+read data register, 23 cells in all. The patch stage placed them beside
+their pins and routed their 39 nets again:
+
+.. code-block:: text
+
+   Patch: 23 cells added, 0 removed, 0 moved, 0 resized, 39 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   Final: 0 signal nets without a wire, 0 router markers
+
+The router again went over the whole die (6,330 s and 33.7 GB at seven
+threads). A first attempt on T13c had routed clean after 5,154 s and then
+stopped on a line of ``flow/scripts/route_patch.tcl``, because the script
+had been changed on disk while the stage ran, and wrote no database.
+
+E3 was routed on T13f, whose clock balance stage differs from T13g's only in
+the flavour of 892 engine return hold buffers. Flavour swaps change no wire,
+so the patched database then took the base's flavour cell by cell
+(``flow/scripts/match_flavours.py``, 892 cells) before its final stage, which
+gives the database that the patch stage would have made on T13g.
+
+
+The revision's top sign-off run (``signoff/dispatcher_eco.toml``, with E2's
+slice) proves the patched database equivalent to the patched RTL and finds
+the frozen items unchanged, and its setup and hold pass (+16.5 ps at SS,
++7.9 ps at FF), but the slew check fails:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst eco_spare7/A 0.4406 ns (at most 0.32), eco_select3_3/B1 0.3959 ns (at most 0.32)
+
+The project's flat check fails the same path by 93.7 ps at SS, from
+``u_slice7/status_spare_reg`` to ``access_rdata[24]_reg``:
+
+.. code-block:: text
+
+   u_slice7/eco_spare/Y (BUFx2_ASAP7_75t_R)     42.7 fF   252.9 ps slew    60.3 ps
+   eco_spare7/Y (BUFx4_ASAP7_75t_R)             36.2 fF   139.7 ps slew   439.5 ps
+   eco_select3_3/Y (AO22x1_ASAP7_75t_R)                                   259.4 ps
+   FLAT_TIMING FAIL mode=func  corner=slow setup=-93.7 hold=29.5 tns=-94.3 reason="setup slack below zero"
+   FLAT_TIMING PASS mode=func  corner=fast setup=176.9 hold=1.7 tns=0.0
+   CLOCK_INSERTION PASS corner=slow clock=clk max=593.1 min=502.6 skew=90.6
+
+The cause is the patch stage's placement of the pin buffers. Each BUFx4 was
+meant to stand at its slice's ``status_spare`` pin, but the stage puts a new
+cell at the middle of its neighbours, here the slice pin and the mux gate in
+the spine, so slice 7's buffer landed halfway and both wires are long. The
+script must fix the pin buffers at their pins and repeat the long wire to
+the mux tree, and the top must then be routed again; that was not done in
+this session. The flat check also reads -0.6 ps on ``eng_ret_valid[15]``
+(base T13g: +0.3 ps), since the patched slice moves the flat mean.

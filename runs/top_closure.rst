@@ -348,3 +348,14 @@ they were not run on the sign-off run's parasitics. The stage took 530 to
      - 89.0
      - +0.3
      - +1.9
+
+The scan shift simulation on T13g's final netlists, whose APB chain now ends
+on the second synchroniser stage, passes, and so do the floorplan rules:
+
+.. code-block:: text
+
+   scan-shift: PASS, 37 chains of 84 to 2297 flops (57592 in all, 4 inverting) shifted 4610 cycles as traced
+   FLOORPLAN PASS dispatcher_slice: 26 passed, 0 failed
+   FLOORPLAN PASS dispatcher: 32 passed, 0 failed
+   CLOCK_INSERTION PASS corner=typ clock=clk max=491.6 min=409.4 skew=82.1
+   CLOCK_INSERTION PASS corner=fast clock=clk max=439.1 min=361.9 skew=77.1

@@ -35,8 +35,11 @@ hold +1.9 ps at FF, and the floorplan rules.
 The late change is built as a second revision from patches in `eco/` and a
 patch stage on the base's routed databases. Its slice (run E2, 165 cells
 added and none moved) gives SIGNOFF PASS, with the patched layout proven
-equivalent to the patched RTL; its top (the one read bit) is scripted but not
-yet routed.
+equivalent to the patched RTL. Its top (run E3 on T13g, 23 cells added and
+none moved) is proven equivalent with the frozen items unchanged and passes
+setup and hold, but fails the slew check and flat setup on the read bit's
+long wires from slice 7 (440.6 ps of slew, -93.7 ps flat), because one pin
+buffer was placed away from its pin.
 
 ## Targets and results
 
@@ -63,6 +66,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
 | Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
 | Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E2 |
+| Late change, top | equivalent to the patched RTL, frozen pins and clock tree, same targets | 23 added, 0 moved; equiv, frozen, setup +16.5 ps, hold +7.9 ps pass; slew 440.6 ps against 320 ps and flat setup -93.7 ps on the read bit's wires (not signed off) | E3 |
 
 ## Using the repository
 
@@ -124,8 +128,9 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
 - The flat margins on T13g are thin: setup +0.3 ps at SS on an engine
   return input's repeater chain, hold +1.9 ps at FF into slice 7. The flat
   checks read the flow's extraction, not the sign-off run's.
-- The late change's top (one read bit) is scripted but not routed or signed
-  off.
+- The late change's top (run E3) fails the slew check and flat setup on the
+  read bit from slice 7: its pin buffer must be fixed at the pin and the long
+  wire to the mux tree repeated, then the top routed again.
 - The detailed route of the top peaks at 38.6 GB at eight threads (T13),
   under the machine's 48 GB but not well under it.
 - `make signoff` has not yet been run end to end from a clean checkout. The
