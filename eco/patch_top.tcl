@@ -17,6 +17,9 @@ foreach bit {3 4 5} {
 }
 
 # Spare bits, one buffer at each slice pin
+# The patch stage puts a new cell at the middle of its neighbours, which for this buffer are the slice
+# pin and the mux gate in the spine. Run E3 left slice 7's buffer halfway, with 440.6 ps of slew on both
+# long wires, so each buffer is fixed at its pin here, and an x8 drives the run to the spine.
 set spares {}
 for {set slice 0} {$slice < 8} {incr slice} {
   set iterm [[$block findInst u_slice$slice] findITerm status_spare]
@@ -25,7 +28,11 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set net [patch_net spare_pin$slice]
     $iterm connect $net
   }
-  lappend spares [gate BUFx4_ASAP7_75t_R spare$slice [list A $net]]
+  lappend spares [gate BUFx8_ASAP7_75t_R spare$slice [list A $net]]
+  set pin [$iterm getBBox]
+  set buffer [$block findInst eco_spare$slice]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
 }
 
 # Slice select, three levels of AND-OR pairs
