@@ -423,8 +423,8 @@ detailed routing, and the table says so.
      - flat insertion 591.5 ps, skew 89.0 ps at SS; floorplan rules pass
    * - T13g
      - top
-     - T13f with the engine return inputs' hold buffers to SLVT as well (1,385 on 517 inputs); final, GDS
-     - flat func +0.3
+     - T13f with the engine return inputs' hold buffers to SLVT as well (1,385 on 517 inputs); final, GDS, sign-off run, SIGNOFF PASS
+     - +16.6 (func); flat func +0.3
      - 0
      - flat +1.9 (FF)
      - 0
@@ -432,7 +432,7 @@ detailed routing, and the table says so.
      - flat insertion 591.5 ps, skew 89.0 ps at SS; stage 670 s, 9.4 GB
    * - E3
      - top, late change
-     - patch stage on T13f (23 cells added, 39 nets routed again), flavours matched to T13g (892 cells), final, GDS, sign-off run fails electrical (slew); drc, mutants and the verdict were still running when recorded
+     - patch stage on T13f (23 cells added, 39 nets routed again), flavours matched to T13g (892 cells), final, GDS, sign-off run, SIGNOFF FAIL (electrical: slew; record: run without --record)
      - +16.5 (func); flat func -93.7
      - flat func -94.3
      - +7.9 (FF); flat +1.7 (FF)

@@ -184,3 +184,17 @@ script must fix the pin buffers at their pins and repeat the long wire to
 the mux tree, and the top must then be routed again; that was not done in
 this session. The flat check also reads -0.6 ps on ``eng_ret_valid[15]``
 (base T13g: +0.3 ps), since the patched slice moves the flat mean.
+
+The whole run ends so, the record check failing because the run was made
+without ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dispatcher_eco (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults
+
+The scan shift of E3's chains passes (the top's chains as in T13g, the
+slices' with E2's chain one flop longer):
+
+.. code-block:: text
+
+   scan-shift: PASS, 37 chains of 84 to 2297 flops (57600 in all, 12 inverting) shifted 4610 cycles as traced

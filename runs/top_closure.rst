@@ -359,3 +359,11 @@ on the second synchroniser stage, passes, and so do the floorplan rules:
    FLOORPLAN PASS dispatcher: 32 passed, 0 failed
    CLOCK_INSERTION PASS corner=typ clock=clk max=491.6 min=409.4 skew=82.1
    CLOCK_INSERTION PASS corner=fast clock=clk max=439.1 min=361.9 skew=77.1
+
+T13g's whole sign-off run with S12 (``signoff run signoff/dispatcher.toml -j 4``)
+gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS dispatcher: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: setup_slack_ns=0.016556 hold_slack_ns=0.008231 power_mw=507.3 cell_area_um2=11019

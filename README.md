@@ -28,9 +28,12 @@ the routed database) both give SIGNOFF PASS: setup at SS +15.6 ps, hold at FF
 +4.2 ps, the clock checks, the deck, routing, LVS, IR drop and every
 electrical limit. Run T13g is T13c after the clock balance stage, which
 swaps the flavours of clock repeaters and input hold buffers on extracted
-wires and changes no wire. On it every own check of the top passes: flat
-insertion 591.5 ps and skew 89.0 ps at SS, flat setup +0.3 ps at SS and
-hold +1.9 ps at FF, and the floorplan rules.
+wires and changes no wire. Its whole sign-off run gives SIGNOFF PASS (setup
++16.6 ps at SS, hold +8.2 ps at FF, 30 checks), and every own check of the
+top passes on it: flat insertion 591.5 ps and skew 89.0 ps at SS, flat setup
++0.3 ps at SS and hold +1.9 ps at FF, the floorplan rules and the scan shift
+of all 37 chains. S12 with T13g is the base as it stands, built stage by
+stage rather than by one clean `make signoff`.
 
 The late change is built as a second revision from patches in `eco/` and a
 patch stage on the base's routed databases. Its slice (run E2, 165 cells
@@ -53,7 +56,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | +15.6 ps setup at SS, +4.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13c); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps) | T13c, flat on T13g |
+| Core clock, top | 900 MHz (1.111 ns) | +16.6 ps setup at SS, +8.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13g; T13c +15.6 and +4.2 ps); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps) | T13g |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
