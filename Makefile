@@ -94,26 +94,64 @@ $(TEST_RUNS): test-%:
 	echo "$$((SECONDS - start)) s" > $(TEST_LOGS)/$*.time; \
 	echo "$* ended with status $$status after $$((SECONDS - start)) s"
 
-# Sign-off from a clean checkout: both levels to GDS, the slice's views from its routed layout, then the
-# late-change revision on top of the base's routed databases, the sign-off command for each level of
-# each revision and the project's own checks. Every step runs, and the target fails at the end if any
-# of them failed.
-SIGNOFF_STEPS = \
-	"$(SIGNOFF) run signoff/dispatcher_slice.toml -j $(THREADS)" \
-	"$(SIGNOFF) run signoff/dispatcher.toml -j $(THREADS)" \
-	"$(SIGNOFF) run signoff/dispatcher_slice_eco.toml -j $(THREADS)" \
-	"$(SIGNOFF) run signoff/dispatcher_eco.toml -j $(THREADS)" \
-	"$(MAKE) rules-final" \
-	"$(MAKE) reset-x" \
-	"$(MAKE) scan-shift-slice scan-shift-top" \
-	"$(MAKE) flat-timing clock-insertion" \
-	"$(MAKE) eco-checks"
+# Sign-off from a clean checkout
+# Both levels go to GDS, the slice's views come from its routed layout, the late-change revision is
+# patched onto the base's routed databases, and the sign-off command and the project's own checks run
+# on both revisions. The steps of one phase run side by side, each with its log, exit status and wall
+# time in build/signoff_run/. The phases keep the large routes apart, because the top's detailed route
+# peaks at about 39 GB and its patch route at about 34 GB of the machine's 48 GB. Every step runs, and
+# the target fails at the end if any step failed. Thread counts are fixed, so that a rebuild repeats.
+SIGNOFF_RUN := build/signoff_run
+SIGNOFF_RUN_FLAGS ?= --record
+
+# One phase: each word is a step, as name=command
+signoff_phase = \
+	for step in $(1); do \
+		name=$${step%%=*}; \
+		( start=$$SECONDS; echo "$$name started $$(date -u +%H:%M:%S)"; \
+		  eval "$${step\#*=}" > $(SIGNOFF_RUN)/$$name.log 2>&1; status=$$?; \
+		  echo "$$status $$((SECONDS - start)) s" > $(SIGNOFF_RUN)/$$name.status; \
+		  echo "$$name ended with status $$status after $$((SECONDS - start)) s" ) & \
+	done; \
+	wait
+
+SIGNOFF_PHASE_SLICE = \
+	"slice=$(MAKE) final-slice THREADS=6" \
+	"eco-sources=$(MAKE) -k eco-designs eco-reset-x" \
+	"reset=$(MAKE) reset-x"
+SIGNOFF_PHASE_PLACE = \
+	"top-place=$(MAKE) $(TOP_BUILD)/5_1_slew.odb SLICE_VIEW_STAGE=final THREADS=8" \
+	"eco-slice=$(MAKE) eco-slice eco-synth-slice THREADS=7" \
+	"slice-signoff=$(SIGNOFF) run signoff/dispatcher_slice.toml -j 2 $(SIGNOFF_RUN_FLAGS)"
+SIGNOFF_PHASE_ROUTE = \
+	"top-route=$(MAKE) final-top SLICE_VIEW_STAGE=final THREADS=8" \
+	"slice-checks=$(MAKE) -k scan-shift-slice eco-scan-shift-slice sketch-loop eco-count eco-count-bad eco-bench THREADS=4"
+SIGNOFF_PHASE_PATCH = \
+	"eco-top=$(MAKE) eco-top eco-synth-top THREADS=7" \
+	"top-checks=$(MAKE) -k rules-final scan-shift-top"
+SIGNOFF_PHASE_SIGNOFF = \
+	"top-signoff=$(SIGNOFF) run signoff/dispatcher.toml -j 5 $(SIGNOFF_RUN_FLAGS)" \
+	"eco-top-signoff=$(SIGNOFF) run signoff/dispatcher_eco.toml -j 5 $(SIGNOFF_RUN_FLAGS)" \
+	"eco-slice-signoff=$(SIGNOFF) run signoff/dispatcher_slice_eco.toml -j 3 $(SIGNOFF_RUN_FLAGS)" \
+	"eco-top-scan=$(MAKE) eco-scan-shift-top"
+SIGNOFF_PHASE_FLAT = \
+	"flat=$(MAKE) -k flat-timing clock-insertion THREADS=6" \
+	"eco-flat=$(MAKE) eco-flat THREADS=6"
 
 signoff:
-	$(MAKE) final-slice
-	$(MAKE) final-top SLICE_VIEW_STAGE=final
-	$(MAKE) eco-slice eco-top eco-designs eco-synth-slice eco-synth-top
-	status=0; for step in $(SIGNOFF_STEPS); do echo "== $$step"; $$step || status=1; done; exit $$status
+	rm -rf $(SIGNOFF_RUN)
+	mkdir -p $(SIGNOFF_RUN)
+	@$(call signoff_phase,$(SIGNOFF_PHASE_SLICE))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_PLACE))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_ROUTE))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_PATCH))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_SIGNOFF))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_FLAT))
+	@failed=; for status in $(SIGNOFF_RUN)/*.status; do \
+		printf '%-20s %s\n' $$(basename $$status .status) "$$(cat $$status)"; \
+		[ "$$(cut -d' ' -f1 $$status)" = 0 ] || failed="$$failed $$(basename $$status .status)"; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 rules-final: build/dispatcher_slice/6_final.odb build/dispatcher/6_final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py dispatcher_slice build/dispatcher_slice/6_final.odb
