@@ -50,7 +50,7 @@ rules-top: place-top
 # log of every step that failed is printed at the end. The slice is placed in a step of its own, and the
 # early checks and the floorplan rules then build on it at the same time.
 TEST_LOGS := build/test
-TEST_STEPS := refmodel bench-slice bench-top reset-x reset-x-bad place-slice early rules
+TEST_STEPS := refmodel bench-slice bench-top reset-x reset-x-bad queue-assert-bad place-slice early rules
 TEST_RUNS := $(addprefix test-,$(TEST_STEPS))
 
 .PHONY: $(TEST_RUNS)

@@ -62,3 +62,24 @@ $(SCAN_TOP_NETLIST): $(SCAN_TOP_DB) scripts/scan_shift_netlist.tcl
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) --top dispatcher --chains 37 \
 		--work $(SCAN_BUILD)/top
+
+# Dispatch queue assertion on a bad input
+# With the reorder buffer's cancels to the top cut, a head times out while the top holds its word, and
+# the assertion on the branch that coverage excludes must stop the engine-stop run.
+QUEUE_BAD := $(CHECKS_BUILD)/queue_assert_bad
+QUEUE_BAD_FILES = rtl/macros/fakeregfile_128x64.sv $(shell $(PYTHON) -c \
+	"import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: queue-assert-bad
+queue-assert-bad:
+	rm -rf $(QUEUE_BAD)
+	mkdir -p $(QUEUE_BAD)
+	cp -r rtl tb $(QUEUE_BAD)/
+	sed -i "s/      disp_cancel <= cancel;/      disp_cancel <= 1'b0;/" $(QUEUE_BAD)/rtl/slice/reorder_buffer.sv
+	! grep -q "disp_cancel <= cancel;" $(QUEUE_BAD)/rtl/slice/reorder_buffer.sv
+	cd $(QUEUE_BAD) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--x-assign unique --x-initial unique --top-module dispatcher_tb --Mdir obj -o bench -j $(THREADS) \
+		$(QUEUE_BAD_FILES) > build.log 2>&1
+	! $(QUEUE_BAD)/obj/bench +test=engine_stop +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.111 \
+		> $(QUEUE_BAD)/run.log 2>&1
+	grep -E "Assertion failed in dispatcher_tb\.dut\.u_slice[0-7]\.u_queue" $(QUEUE_BAD)/run.log

@@ -85,7 +85,7 @@ reason = "tied to the instance number p by the top, so it never changes"
 [[coverage.exclude]]
 module = "dispatch_queue"
 text = ["end else if (remove) begin"]
-reason = "The output register removes a timed-out head's word only while disp_ready is low, that is while all three entries of the top's skid are taken, and every word in the skid is then older than the head's. An older word belongs to an entry released on timeout before the head. Its cancel reaches the top in the cycle after that release and takes the word out of the skid in that cycle, by a drop or by the grant that wins, so the skid has room and disp_ready is high again two cycles after the release. The next head times out 16 cycles after it became the head at the earliest, so no input reaches this branch."
+reason = "The output register removes a timed-out head's word only while disp_ready is low, that is while all three entries of the top's skid are taken, and every word in the skid is then older than the head's. An older word belongs to an entry released on timeout before the head. Its cancel reaches the top in the cycle after that release and takes the word out of the skid in that cycle, by a drop or by the grant that wins, so the skid has room and disp_ready is high again two cycles after the release. The next head times out 16 cycles after it became the head at the earliest, so no input reaches this branch. An assertion beside the branch stops any run that reaches it (make queue-assert-bad shows it firing on a copy with the cancels cut)."
 
 # Spares for the saturating-counter change: the base ties the status bit low and leaves its clear unread
 [[allow]]

@@ -75,6 +75,15 @@ module dispatch_queue
     end
   end
 
+  // The reorder buffer never removes a word that the top holds off, because a timed-out entry's
+  // cancel frees the top's skid within two cycles and the next head times out 16 cycles later at the
+  // earliest. Coverage excludes the branch above on this argument, so every run checks it here.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(remove && !out_free));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       disp_data[63:61] <= slice_id;

@@ -47,9 +47,12 @@ buffer was placed away from its pin.
 ## Targets and results
 
 The RTL is frozen at commit `748a07a`: later RTL changes need a reason from a
-report, a review or a failing test. One has followed, at `e83a84f`: the
+report, a review or a failing test. Two have followed: at `e83a84f` the
 engine returns are registered at their ports, for the worst placed path of
-run T3. Figures come from the runs named in the
+run T3, and an assertion in `dispatch_queue` now checks in every bench run
+that the branch which coverage excludes is never taken (the bench may not
+reach inside the design). Synthesis drops assertions, and the slice's netlist
+is unchanged apart from source-line attributes. Figures come from the runs named in the
 last column, whose records are in `runs/`. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 
@@ -87,7 +90,7 @@ The test command, which CI runs:
 Its steps run side by side, each with its log and exit status in
 `build/test/`. It runs the reference-model unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the four-state reset check
-and its damaged copy, the slice flow through the clock tree and scan chains,
+and its damaged copy, the dispatch queue assertion on its damaged copy, the slice flow through the clock tree and scan chains,
 `signoff run --early` on the placed slice and on the top's synthesized
 netlist, and the floorplan rules check on the stitched slice (with a damaged
 copy that the check must reject).
@@ -109,7 +112,9 @@ Other targets:
 
 Each own check has a target that feeds it a damaged input and expects the
 failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
-`clock-insertion-bad`, and the damaged copy inside `rules`).
+`clock-insertion-bad`, and the damaged copy inside `rules`), and
+`queue-assert-bad` runs the bench on a copy whose dispatch cancels are cut,
+where the dispatch queue's assertion must fire.
 
 ## Layout of the repository
 
@@ -141,6 +146,3 @@ failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
   runs it on the swap stage's output.
 - A patch route that removes cells crashed the router while it wrote back
   its access points (run T13d), so the clock balance uses flavour swaps.
-- The coverage exclusion in `dispatch_queue` still rests on its written
-  argument: a bench assertion on that branch would have to reach inside the
-  design, which the sign-off's bench rules forbid, and the RTL is frozen.
