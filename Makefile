@@ -104,10 +104,14 @@ $(TEST_RUNS): test-%:
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_RUN_FLAGS ?= --record
 
-# One phase: each word is a step, as name=command
+# One phase: each word is a step, as name=command. A step that has ended with status 0 is not run again,
+# so that a run stopped part way goes on where it stopped, until build/signoff_run is removed.
 signoff_phase = \
 	for step in $(1); do \
 		name=$${step%%=*}; \
+		if [ "$$(cut -d' ' -f1 $(SIGNOFF_RUN)/$$name.status 2>/dev/null)" = 0 ]; then \
+			echo "$$name ended before with status 0"; continue; \
+		fi; \
 		( start=$$SECONDS; echo "$$name started $$(date -u +%H:%M:%S)"; \
 		  eval "$${step\#*=}" > $(SIGNOFF_RUN)/$$name.log 2>&1; status=$$?; \
 		  echo "$$status $$((SECONDS - start)) s" > $(SIGNOFF_RUN)/$$name.status; \
@@ -125,9 +129,10 @@ SIGNOFF_PHASE_PLACE = \
 	"slice-signoff=$(SIGNOFF) run signoff/dispatcher_slice.toml -j 2 $(SIGNOFF_RUN_FLAGS)"
 SIGNOFF_PHASE_ROUTE = \
 	"top-route=$(MAKE) final-top SLICE_VIEW_STAGE=final THREADS=8" \
-	"slice-checks=$(MAKE) -k scan-shift-slice eco-scan-shift-slice sketch-loop eco-count eco-count-bad eco-bench THREADS=4"
+	"slice-checks=$(MAKE) -k scan-shift-slice eco-scan-shift-slice sketch-loop eco-count eco-count-bad eco-bench THREADS=4" \
+	"eco-top-synth=$(MAKE) eco-synth-top THREADS=2"
 SIGNOFF_PHASE_PATCH = \
-	"eco-top=$(MAKE) eco-top eco-synth-top THREADS=7" \
+	"eco-top=$(MAKE) eco-top THREADS=7" \
 	"top-checks=$(MAKE) -k rules-final scan-shift-top"
 SIGNOFF_PHASE_SIGNOFF = \
 	"top-signoff=$(SIGNOFF) run signoff/dispatcher.toml -j 5 $(SIGNOFF_RUN_FLAGS)" \
@@ -139,7 +144,6 @@ SIGNOFF_PHASE_FLAT = \
 	"eco-flat=$(MAKE) eco-flat THREADS=6"
 
 signoff:
-	rm -rf $(SIGNOFF_RUN)
 	mkdir -p $(SIGNOFF_RUN)
 	@$(call signoff_phase,$(SIGNOFF_PHASE_SLICE))
 	@$(call signoff_phase,$(SIGNOFF_PHASE_PLACE))
