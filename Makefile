@@ -98,8 +98,9 @@ $(TEST_RUNS): test-%:
 # Both levels go to GDS, the slice's views come from its routed layout, the late-change revision is
 # patched onto the base's routed databases, and the sign-off command and the project's own checks run
 # on both revisions. The steps of one phase run side by side, each with its log, exit status and wall
-# time in build/signoff_run/. The phases keep the large routes apart, because the top's detailed route
-# peaks at about 39 GB and its patch route at about 34 GB of the machine's 48 GB. Every step runs, and
+# time in build/signoff_run/. The base's top is signed off before the late change is patched onto it.
+# The phases keep the large routes apart, because the top's detailed route peaks at about 39 GB and its
+# patch route at about 34 GB of the machine's 48 GB. Every step runs, and
 # the target fails at the end if any step failed. Thread counts are fixed, so that a rebuild repeats.
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_RUN_FLAGS ?= --record
@@ -131,26 +132,26 @@ SIGNOFF_PHASE_ROUTE = \
 	"top-route=$(MAKE) final-top SLICE_VIEW_STAGE=final THREADS=8" \
 	"slice-checks=$(MAKE) -k scan-shift-slice eco-scan-shift-slice sketch-loop eco-count eco-count-bad eco-bench THREADS=4" \
 	"eco-top-synth=$(MAKE) eco-synth-top THREADS=2"
+SIGNOFF_PHASE_TOP = \
+	"top-signoff=$(SIGNOFF) run signoff/dispatcher.toml -j 8 $(SIGNOFF_RUN_FLAGS)" \
+	"flat=$(MAKE) -k flat-timing clock-insertion THREADS=6" \
+	"top-checks=$(MAKE) -k rules-final scan-shift-top"
 SIGNOFF_PHASE_PATCH = \
 	"eco-top=$(MAKE) eco-top THREADS=7" \
-	"top-checks=$(MAKE) -k rules-final scan-shift-top"
-SIGNOFF_PHASE_SIGNOFF = \
-	"top-signoff=$(SIGNOFF) run signoff/dispatcher.toml -j 5 $(SIGNOFF_RUN_FLAGS)" \
-	"eco-top-signoff=$(SIGNOFF) run signoff/dispatcher_eco.toml -j 5 $(SIGNOFF_RUN_FLAGS)" \
-	"eco-slice-signoff=$(SIGNOFF) run signoff/dispatcher_slice_eco.toml -j 3 $(SIGNOFF_RUN_FLAGS)" \
+	"eco-slice-signoff=$(SIGNOFF) run signoff/dispatcher_slice_eco.toml -j 3 $(SIGNOFF_RUN_FLAGS)"
+SIGNOFF_PHASE_ECO = \
+	"eco-top-signoff=$(SIGNOFF) run signoff/dispatcher_eco.toml -j 8 $(SIGNOFF_RUN_FLAGS)" \
+	"eco-flat=$(MAKE) eco-flat THREADS=6" \
 	"eco-top-scan=$(MAKE) eco-scan-shift-top"
-SIGNOFF_PHASE_FLAT = \
-	"flat=$(MAKE) -k flat-timing clock-insertion THREADS=6" \
-	"eco-flat=$(MAKE) eco-flat THREADS=6"
 
 signoff:
 	mkdir -p $(SIGNOFF_RUN)
 	@$(call signoff_phase,$(SIGNOFF_PHASE_SLICE))
 	@$(call signoff_phase,$(SIGNOFF_PHASE_PLACE))
 	@$(call signoff_phase,$(SIGNOFF_PHASE_ROUTE))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_TOP))
 	@$(call signoff_phase,$(SIGNOFF_PHASE_PATCH))
-	@$(call signoff_phase,$(SIGNOFF_PHASE_SIGNOFF))
-	@$(call signoff_phase,$(SIGNOFF_PHASE_FLAT))
+	@$(call signoff_phase,$(SIGNOFF_PHASE_ECO))
 	@failed=; for status in $(SIGNOFF_RUN)/*.status; do \
 		printf '%-20s %s\n' $$(basename $$status .status) "$$(cat $$status)"; \
 		[ "$$(cut -d' ' -f1 $$status)" = 0 ] || failed="$$failed $$(basename $$status .status)"; \
