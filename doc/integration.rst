@@ -87,12 +87,12 @@ clock pins (*Elephant-flow dispatcher: design specification*, section
 Clocking). No insertion figure is given for ``pclk``.
 
 ===========================  ======  ======  ==========  ==========
-Figure (run T12b with S12)   Target  SS      TT          FF
+Figure (run T13g with S12)   Target  SS      TT          FF
 ===========================  ======  ======  ==========  ==========
-Flat insertion (ps)          595     621.3   520.2       467.2
-Flat skew (ps)               100     116.2   99.4        89.6
-Port-register skew (ps)      55.6    50.0    not given   not given
-Clock pin slew (ps)          60      pass    64.6        pass
+Flat insertion (ps)          595     591.5   491.6       439.1
+Flat skew (ps)               100     89.0    82.1        77.1
+Port-register skew (ps)      55.6    50.9    not given   not given
+Clock pin slew (ps)          60      49.4 at the worst corner
 ===========================  ======  ======  ==========  ==========
 
 Resets and test
@@ -121,7 +121,7 @@ The block is full scan with 37 chains. Bits 4p+3 to 4p of ``scan_in`` and
 chains, all on ``clk``, and bit 36 is the top's ``pclk`` chain. Both clocks
 shift at 10 ns with ``scan_en`` high. ``test_mode`` is held high for the whole
 scan test and bypasses both reset synchronizers and the slice's boundary
-reset register. The chains of run T12b hold 84 to 2,297 flops, 57,592 in
+reset register. The chains of run T13g hold 84 to 2,297 flops, 57,592 in
 all, and four of them invert end to end. In the late-change revision one
 chain of each slice is one flop longer.
 
@@ -132,7 +132,7 @@ Each budget is the external delay, counted from the mean clock arrival at the
 block's registers of the port's clock, and applies to both directions of the
 interface. The chip's own registers are thus assumed to be clocked at the same
 moment as the block's port registers, not at the ``clk`` pin. Their mean
-arrival was 596.9 ps at SS in T12b and is not given at TT or FF. Minimum
+arrival was 595.4 ps at SS, 471.4 ps at TT and 406.4 ps at FF in run T13g. Minimum
 delays are zero. Every input, clocks included, is assumed driven by a
 ``BUFx2_ASAP7_75t_R``, and every port carries a load of 10 fF.
 
@@ -185,7 +185,7 @@ the levels:
 ==================  ======================  ============  ====================
 Figure              Value                   Limit         Run
 ==================  ======================  ============  ====================
-Top static drop     1.59% VDD, 1.53% VSS    2% (14 mV)    T12b, at 507.2 mW
+Top static drop     1.59% VDD, 1.53% VSS    2% (14 mV)    T13g, at 507.3 mW
 Slice static drop   0.73% (5.1 mV)          1% (7 mV)     S12, at 59.8 mW
 Macro power         3 mW each (144 mW)                    assumed
 ==================  ======================  ============  ====================

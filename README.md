@@ -101,7 +101,7 @@ Other targets:
 |---|---|
 | `make final-slice` | slice synthesis, floorplan, grid, scan flops, placement, clock tree, chains, routing, fill, GDS |
 | `make final-top SLICE_VIEW_STAGE=final` | slice views from the routed slice, then the same stages for the top |
-| `make signoff` | both levels from a clean checkout to GDS, the late-change revision on top of them, `signoff run` for the four configurations, and the project's own checks of both revisions |
+| `make signoff` | both levels from a clean checkout to GDS, the late-change revision on top of them, `signoff run --record` for the four configurations, and the project's own checks of both revisions, in six phases whose steps run side by side (logs, status and wall time in `build/signoff_run/`); a stopped run goes on where it stopped |
 | `make views`, `make views-eco` | hand-off views of the base in `build/handoff/base` and of the late-change revision in `build/handoff/eco` (GDS, LEF, Liberty, netlists, SPEF per corner, SDC per mode, timing and IR reports) |
 | `make eco-slice`, `make eco-top` | the late-change revision: the patches in `eco/` on a copy of the sources, then the patch stage on the base's routed slice and top |
 | `make eco-checks` | the revision's own checks: its saturation run on both RTLs, four-state reset, scan shift, flat timing and insertion, sketch loop margin, cells added or moved |
