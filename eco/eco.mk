@@ -101,8 +101,9 @@ $(ECO_SLICE_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_patch
 $(ECO_SLICE_BUILD)/6_final.odb: $(ECO_SLICE_BUILD)/5_4_patch.odb flow/scripts/final.tcl $(SLICE_CONSTRAINTS)
 	$(call ECO_SLICE_STAGE,6_final,final.tcl)
 
+# The flow's GDS step logs into the folder that its synthesis makes, which a patched layout may not have.
 $(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/6_final.odb
-	mkdir -p $(ECO_SLICE_RESULTS)
+	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_BUILD)/logs/asap7/$(SLICE)/base
 	cp $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_RESULTS)/6_final.def
 	$(ECO_SLICE_ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(ECO_SLICE_BUILD)/logs/6_gds.log 2>&1
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $@
@@ -169,7 +170,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results/asap7/$(TOP)/base
 
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.gds
-	mkdir -p $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs/asap7/$(TOP)/base
 	cp $(ECO_TOP_BUILD)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(ECO_TOP_ORFS) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(CURDIR)/$(ECO_SLICE_BUILD)/6_final.gds do-gds \
 		> $(ECO_TOP_BUILD)/logs/6_gds.log 2>&1
