@@ -20,6 +20,12 @@ foreach bit {3 4 5} {
 # The patch stage puts a new cell at the middle of its neighbours, which for this buffer are the slice
 # pin and the mux gate in the spine. Run E3 left slice 7's buffer halfway, with 440.6 ps of slew on both
 # long wires, so each buffer is fixed at its pin here, and an x8 drives the run to the spine.
+proc place_at {name x y} {
+  set cell [$::block findInst eco_$name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+set register [[$block findInst "access_rdata\\\[24\\\]_reg"] getLocation]
 set spares {}
 for {set slice 0} {$slice < 8} {incr slice} {
   set iterm [[$block findInst u_slice$slice] findITerm status_spare]
@@ -28,11 +34,21 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set net [patch_net spare_pin$slice]
     $iterm connect $net
   }
-  lappend spares [gate BUFx8_ASAP7_75t_R spare$slice [list A $net]]
+  set spare [gate BUFx8_ASAP7_75t_R spare$slice [list A $net]]
   set pin [$iterm getBBox]
-  set buffer [$block findInst eco_spare$slice]
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  place_at spare$slice $pin_x $pin_y
+
+  # A run of more than 250 um to the read data register gets a second x8 halfway. With one x8 at the
+  # pin, slices 6 and 7 reached their mux gate over 340 um of wire with 464.5 ps of slew (run E3b).
+  lassign $register register_x register_y
+  set run [expr {abs($pin_x - $register_x) + abs($pin_y - $register_y)}]
+  if {$run > 250000} {
+    set spare [gate BUFx8_ASAP7_75t_R spare_relay$slice [list A $spare]]
+    place_at spare_relay$slice [expr {($pin_x + $register_x) / 2}] [expr {($pin_y + $register_y) / 2}]
+  }
+  lappend spares $spare
 }
 
 # Slice select, three levels of AND-OR pairs
