@@ -225,35 +225,26 @@ dispatcher: design specification*, section Behaviour of the late-change
 revision). The ``ID`` register reads 0x4C424401 in both revisions.
 
 The revision keeps the macros, the pins and their order, the outline, the
-clock tree and the power grid of the base. It adds or moves at most 300 cells
-a slice, its new flop joins an existing clock leaf and scan chain, and the
-top gains only the read bit's gates. It must be signed off again at the same
-targets. It has not been built yet, so none of its figures is given.
+clock tree and the power grid of the base. Its slice (run E2) adds 165 cells
+and moves none, its new flop joins an existing clock leaf and scan chain, and
+it passes sign-off at the base's targets (setup +21.1 ps at SS, hold +4.3 ps
+at FF). The change takes 117 ps of the sketch loop's slack, which leaves
++119.9 ps at SS (base +237.1 ps). The top gains only the read bit's gates, a
+buffer at each slice pin, a second one halfway on the runs of over 250 um,
+and a mux tree in the spine (26 cells).
 
 Known misses
 ============
 
-The design is not signed off. The slice is signed off on run S12 (SIGNOFF
-PASS). The top's latest whole sign-off run, on T12b, gives SIGNOFF FAIL, and
-it passes the deck, routing, LVS, IR drop and the electrical limits. These misses are open (*Dufur-LBD elephant-flow dispatcher*, section
-Open items):
+The base is signed off stage by stage: the slice on run S12 and the top on
+run T13g each give SIGNOFF PASS, and the flat checks, the floorplan rules and
+the scan shift of all 37 chains pass on them. Flat setup at SS (+0.3 ps) and
+flat hold at FF (+1.9 ps) leave little margin, and were read on the flow's
+own extraction. No ``make signoff`` has yet finished from a clean checkout,
+so the design as a whole is not signed off.
 
-===================  ========================================  ===========  ==============
-Check                Figure                                    Limit        Run
-===================  ========================================  ===========  ==============
-Setup, SS, func      -14.3 ps on 1 of 20,477 endpoints,        0 ps         T12b
-                     ``eng_disp_credit[15]``
-Hold, FF             -3.2 ps on 16 endpoints (-17.0 ps in      0 ps         T12b
-                     all), status clear bits into the slices
-Flat setup, SS       -47.1 ps (TNS -251.8 ps), the same        0 ps         T12b with S12
-                     credit input
-Flat hold, FF        -14.3 ps in both modes                    0 ps         T12b with S12
-===================  ========================================  ===========  ==============
-
-The flat insertion and skew at SS and the clock pin slew at TT miss as given
-under Clocks (slew on 10 of 9,272 pins). The setup miss is an engine credit
-input, so the 610 ps dispatch budget does not yet hold on it. The flat hold
-miss is the status clear path into slice 3, which sign-off times at -3.2 ps
-with the slice's view. ``make signoff`` has not yet been run end to end from
-a clean checkout. Every figure in these notes will change with the next runs,
-and the records in *Sign-off runs* and *Runs* hold the current ones.
+The late-change top is not signed off. Its first build (run E3) failed the
+slew limit on the read bit's long wires (440.6 ps against 320 ps) and flat
+setup on the same path (-93.7 ps at SS), and the next (run E3b) still left
+464.5 ps of slew at one mux gate. The script now repeats those wires, and no
+top built with it has been signed off yet.

@@ -439,6 +439,15 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers
      - patch stage 6,330 s, 33.7 GB peak; flat insertion 593.1 ps, skew 90.6 ps at SS
+   * - E3b
+     - top, late change
+     - patch stage on T13g with each pin buffer an x8 fixed at its pin (23 cells added, 39 nets), final; the GDS step stopped (no log folder); no sign-off run
+     - +123.8 (flow constraints, slice 7's read bit)
+     - n/a
+     - +7.9 (flow)
+     - 0
+     - 0 router markers
+     - slew 464.5 ps on eco_select3_3/B1 (limit 320 ps); patch stage 8,279 s, 38.1 GB peak beside other runs
    * - S12 trials
      - slice
      - tree stage on S12's placement, gates driving their flops (five trials)

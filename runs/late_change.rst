@@ -198,3 +198,45 @@ slices' with E2's chain one flop longer):
 .. code-block:: text
 
    scan-shift: PASS, 37 chains of 84 to 2297 flops (57600 in all, 12 inverting) shifted 4610 cycles as traced
+
+Top: run E3b on T13g
+--------------------
+
+E3b is E3 again, on T13g itself, with each pin buffer fixed at its slice pin
+and sized to x8 (commit ``6c3a6c0``). It routed clean, but the long wires
+moved to the other side of the buffers:
+
+.. code-block:: text
+
+   Patch: 23 cells added, 0 removed, 0 moved, 0 resized, 39 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   8279.43 s elapsed, 38098896 kB peak
+   eco_select3_3/B1                      320.00  464.49 -144.49 (VIOLATED)
+   eco_select3_3/A1                      320.00  434.72 -114.72 (VIOLATED)
+
+The patch stage placed the mux gate of slices 6 and 7 by its neighbours, near
+the register file at x = 228 um, so each x8 at x = 502 um drove about 340 um
+of wire. In the flow's timing on E3b's extraction the read paths still met
+setup (slice 7 +123.8 ps, slice 6 +124.9 ps), with 349.5 ps in that mux gate
+alone. The stage took 8,279 s and 38.1 GB at seven threads, beside the first
+phases of a clean build, so neither figure compares with E3's. Its GDS step
+then stopped, because the flow's merge writes its log into a folder that only
+the flow's synthesis makes, and E3b's build folder had none. No sign-off run
+was made on E3b.
+
+Two fixes followed. ``eco/eco.mk`` makes that folder before the GDS step of
+both patched levels. ``eco/patch_top.tcl`` puts a second x8 halfway along
+every spare-bit run of more than 250 um to the read data register (slices 5,
+6 and 7), which gives 26 cells and 42 nets. A preview of the patch on T13g
+through legalisation, with placement parasitics, gave:
+
+.. code-block:: text
+
+   Patch: 26 cells added, 0 removed, 0 moved, 0 resized, 42 nets to route again
+   eco_spare_relay7/Y (BUFx8)   29.3 fF    50.5 ps slew
+   eco_select3_3/Y (AO22x1)     11.5 fF   135.9 ps slew
+   slice 7 to access_rdata[24]_reg   +50.8 ps (flow constraints, placement parasitics)
+   slice 6 to access_rdata[24]_reg   +88.7 ps
+
+No eco net is over the slew limit there. The fixed patch was not routed on
+T13g; the clean build's late-change top uses it.
