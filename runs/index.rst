@@ -448,6 +448,15 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers
      - slew 464.5 ps on eco_select3_3/B1 (limit 320 ps); patch stage 8,279 s, 38.1 GB peak beside other runs
+   * - C1, T14
+     - slice, top
+     - make signoff from a clean checkout: slice and late-change slice as S12 and E2 bit for bit, slice SIGNOFF PASS; top routed to GDS (T14); stopped before the late change's top
+     - +0.2 (flow hold), -79.3 (flow constraints); flat func -2.2
+     - flat -2.2
+     - flat -5.3 (FF)
+     - 0
+     - 0 router markers
+     - flat insertion 597.9 ps, skew 97.0 ps at SS; top route 8,090 s, 42.9 GiB peak
    * - S12 trials
      - slice
      - tree stage on S12's placement, gates driving their flops (five trials)
@@ -478,6 +487,6 @@ detailed routing, and the table says so.
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1, E2) and *Top closure after T12b* (T13).
+*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g) and *Clean build C1* (C1, T14).
 
 *Routing fixes* traces every congestion and pin-access fix of both levels, from S7 to T12, to its figures before and after.

@@ -20,29 +20,31 @@ fill the spine, and its M7 wires (orange) cross the slices to the engine ports
 on the north edge and the packet-buffer ports on the south edge. Power straps
 are left out.
 
-**The design is not signed off**, because no `make signoff` has yet run
-from a clean checkout and the late change's top is not yet signed off. The
-sign-off command passes both levels of the base: the slice's whole run on
-run S12 and the top's on run T13c (T13 with one scan chain's end mended on
-the routed database) both give SIGNOFF PASS: setup at SS +15.6 ps, hold at FF
-+4.2 ps, the clock checks, the deck, routing, LVS, IR drop and every
-electrical limit. Run T13g is T13c after the clock balance stage, which
-swaps the flavours of clock repeaters and input hold buffers on extracted
-wires and changes no wire. Its whole sign-off run gives SIGNOFF PASS (setup
-+16.6 ps at SS, hold +8.2 ps at FF, 30 checks), and every own check of the
-top passes on it: flat insertion 591.5 ps and skew 89.0 ps at SS, flat setup
-+0.3 ps at SS and hold +1.9 ps at FF, the floorplan rules and the scan shift
-of all 37 chains. S12 with T13g is the base as it stands, built stage by
-stage rather than by one clean `make signoff`.
+**The design is not signed off.** The first `make signoff` from a clean
+checkout (build C1, record *Clean build C1*) rebuilt the slice and the
+late-change slice bit for bit as runs S12 and E2, and the slice's sign-off run
+in it gives SIGNOFF PASS. Its top, run T14, misses the project's flat checks
+by a few picoseconds: insertion 597.9 ps at SS against 595 ps, flat setup
+-2.2 ps at SS on an engine return input and flat hold -5.3 ps at FF on engine
+dispatch outputs. The port budgets' reference is the cause of the last two:
+the flow and the sign-off command count them from the mean arrival at the
+top's own registers, the flat check from every register of both levels. C1
+stopped before the late change's top.
+
+Built stage by stage, the base passes everything: the slice on run S12 and
+the top on run T13g each give SIGNOFF PASS (top: setup +16.6 ps at SS, hold
++8.2 ps at FF, 30 checks), and every own check passes on T13g: flat insertion
+591.5 ps and skew 89.0 ps at SS, flat setup +0.3 ps at SS and hold +1.9 ps at
+FF, the floorplan rules and the scan shift of all 37 chains.
 
 The late change is built as a second revision from patches in `eco/` and a
 patch stage on the base's routed databases. Its slice (run E2, 165 cells
 added and none moved) gives SIGNOFF PASS, with the patched layout proven
-equivalent to the patched RTL. Its top (run E3 on T13g, 23 cells added and
-none moved) is proven equivalent with the frozen items unchanged and passes
-setup and hold, but fails the slew check and flat setup on the read bit's
-long wires from slice 7 (440.6 ps of slew, -93.7 ps flat), because one pin
-buffer was placed away from its pin.
+equivalent to the patched RTL. Its top is not signed off: run E3 failed the
+slew check on the read bit's long wires (440.6 ps against 320 ps), and run
+E3b, with the pin buffers at their pins, still left 464.5 ps at one mux gate.
+The patch script now puts a second buffer halfway on the long runs, and has
+been previewed through legalisation but not routed.
 
 ## Targets and results
 
@@ -59,7 +61,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | +16.6 ps setup at SS, +8.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13g; T13c +15.6 and +4.2 ps); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps) | T13g |
+| Core clock, top | 900 MHz (1.111 ns) | +16.6 ps setup at SS, +8.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13g; T13c +15.6 and +4.2 ps); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps); clean build T14: flat -2.2 ps setup at SS and -5.3 ps hold at FF | T13g; T14 (C1) |
 | Throughput per port | at least 600 M descriptors/s | 706.3 M/s on the slowest port | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
@@ -67,12 +69,12 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 | SLVT share | at most 35% of cells | slice 17.1%, top 12.0% of 64,840 cells routed | S12, T12b |
 | Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
 | Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.5 and 89.0 ps, TT 491.6 and 82.1 ps, FF 439.1 and 77.1 ps, over every register and macro clock pin of both levels (T13: 591.6 and 108.6 ps at SS) | T13g with S12 |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.5 and 89.0 ps, TT 491.6 and 82.1 ps, FF 439.1 and 77.1 ps, over every register and macro clock pin of both levels (T13: 591.6 and 108.6 ps at SS); clean build: SS 597.9 and 97.0 ps (insertion missed) | T13g with S12; T14 (C1) |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array | S12, T13c |
 | DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
 | Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
 | Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E2 |
-| Late change, top | equivalent to the patched RTL, frozen pins and clock tree, same targets | 23 added, 0 moved; equiv, frozen, setup +16.5 ps, hold +7.9 ps pass; slew 440.6 ps against 320 ps and flat setup -93.7 ps on the read bit's wires (not signed off) | E3 |
+| Late change, top | equivalent to the patched RTL, frozen pins and clock tree, same targets | 23 added, 0 moved; equiv, frozen, setup +16.5 ps, hold +7.9 ps pass; slew 440.6 ps against 320 ps and flat setup -93.7 ps on the read bit's wires (not signed off); E3b with x8 pin buffers: 464.5 ps of slew at one mux gate | E3, E3b |
 
 ## Using the repository
 
@@ -133,16 +135,20 @@ where the dispatch queue's assertion must fire.
 
 ## Open items
 
-- The flat margins on T13g are thin: setup +0.3 ps at SS on an engine
-  return input's repeater chain, hold +1.9 ps at FF into slice 7. The flat
-  checks read the flow's extraction, not the sign-off run's.
-- The late change's top (run E3) fails the slew check and flat setup on the
-  read bit from slice 7: its pin buffer must be fixed at the pin and the long
-  wire to the mux tree repeated, then the top routed again.
-- The detailed route of the top peaks at 38.6 GB at eight threads (T13),
-  under the machine's 48 GB but not well under it.
-- `make signoff` has not yet been run end to end from a clean checkout. The
-  clock balance stage has run on T13c's patched database only; a clean build
-  runs it on the swap stage's output.
+- Run T14 (build C1) misses flat insertion (597.9 ps at SS), flat setup
+  (-2.2 ps at SS) and flat hold (-5.3 ps at FF). The top's flow should count
+  the port budgets from the flat mean and the clock balance should aim at the
+  insertion limit with margin; a trial of the first, a 15 ps tighter budget
+  in the swap stage, was not finished.
+- The late change's top has not been routed with the repeated spare-bit
+  runs, and neither revision's top has a sign-off run from the clean build.
+- The top's detailed route peaked at 42.9 GiB of the machine's 47 GiB in C1
+  (its stubborn-tiles pass), without swap space but not well under the
+  memory. `make signoff` takes over nine hours on this machine against the
+  five aimed at. The two top routes (2.2 h each for the base and about 1.8 h
+  for the late change's patch) are most of it.
+- A route of only the changed nets of a patch cut the top's patch stage from
+  6,330 s to about 1,500 s in a trial, but left markers that only a
+  whole-design check shows; it is not in the flow.
 - A patch route that removes cells crashed the router while it wrote back
   its access points (run T13d), so the clock balance uses flavour swaps.
