@@ -3,15 +3,11 @@ Flow stage times
 
 Wall time and peak memory of each stage, read from the ``.time`` files that
 the stages leave in their build folder's ``logs/`` by
-``scripts/stage_times.py``, which wrote the table below. These are not the
-times of one ``make signoff`` from a clean checkout, which has not been run
-end to end yet. The slice's stages are run S12's (six threads for the
-route), the top's are run T13's from global placement on (eight threads;
-floorplan and grid are T12's, since T13 started after them) with T13c's
-patch stage (the chain's end, not needed in a clean build) and its final
-stage, then T13g's clock balance and final stages (seven threads), and the
-late change's are run E2's (seven threads). The sign-off runs come on top: about
-45 minutes for the top at eight jobs and 20 minutes for the slice at seven.
+``scripts/stage_times.py``, which wrote the table below. They are the stages
+of build C1, the first ``make signoff`` from a clean checkout (*Clean build
+C1*): the slice and the late-change slice at six and seven threads, the top
+at eight. C1 ran beside other work for its first five hours, and its top
+synthesis (122 s) keeps its time outside ``logs/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,158 +16,169 @@ late change's are run E2's (seven threads). The sign-off runs come on top: about
      - Stage
      - Wall time (s)
      - Peak memory (GB)
-   * - slice S12
+   * - slice C1
      - 1_synth
-     - 64
+     - 63
      - 0.5
-   * - slice S12
+   * - slice C1
      - 2_1_floorplan
-     - 9
-     - 0.5
-   * - slice S12
-     - 2_2_pdn
      - 7
-     - 0.4
-   * - slice S12
-     - 2_3_scan
-     - 10
-     - 0.4
-   * - slice S12
-     - 3_1_global_place
-     - 78
-     - 0.7
-   * - slice S12
-     - 3_2_detail_place
-     - 34
-     - 0.9
-   * - slice S12
-     - 4_1_cts
-     - 24
-     - 1.0
-   * - slice S12
-     - 4_2_chains
-     - 8
      - 0.5
-   * - slice S12
+   * - slice C1
+     - 2_2_pdn
+     - 6
+     - 0.4
+   * - slice C1
+     - 2_3_scan
+     - 6
+     - 0.4
+   * - slice C1
+     - 3_1_global_place
+     - 99
+     - 0.7
+   * - slice C1
+     - 3_2_detail_place
+     - 48
+     - 0.9
+   * - slice C1
+     - 4_1_cts
+     - 39
+     - 1.0
+   * - slice C1
+     - 4_2_chains
+     - 7
+     - 0.5
+   * - slice C1
      - 4_3_repair
-     - 60
+     - 93
      - 1.2
-   * - slice S12
-     - 5_1_grt (failed)
-     - 187
-     - 1.1
-   * - slice S12
+   * - slice C1
+     - 5_1_grt
+     - 440
+     - 1.8
+   * - slice C1
      - 5_2_route
-     - 3,452
-     - 12.3
-   * - slice S12
+     - 3,787
+     - 10.2
+   * - slice C1
+     - 6_final
+     - 53
+     - 1.6
+   * - top C1 (T14)
+     - 2_1_floorplan
+     - 17
+     - 0.5
+   * - top C1 (T14)
+     - 2_2_pdn
+     - 28
+     - 0.7
+   * - top C1 (T14)
+     - 2_3_scan
+     - 14
+     - 0.5
+   * - top C1 (T14)
+     - 3_1_global_place
+     - 1,508
+     - 2.3
+   * - top C1 (T14)
+     - 3_2_detail_place
+     - 478
+     - 5.9
+   * - top C1 (T14)
+     - 3_3_report
+     - 17
+     - 0.8
+   * - top C1 (T14)
+     - 4_1_cts
+     - 82
+     - 1.8
+   * - top C1 (T14)
+     - 4_2_chains
+     - 17
+     - 0.9
+   * - top C1 (T14)
+     - 4_3_repair
+     - 155
+     - 1.8
+   * - top C1 (T14)
+     - 5_1_grt
+     - 574
+     - 4.5
+   * - top C1 (T14)
+     - 5_1_hold
+     - 326
+     - 4.4
+   * - top C1 (T14)
+     - 5_1_slew
+     - 378
+     - 3.7
+   * - top C1 (T14)
+     - 5_2_route
+     - 8,091
+     - 42.9
+   * - top C1 (T14)
+     - 5_3_eco
+     - 403
+     - 8.3
+   * - top C1 (T14)
+     - 5_3_extract
+     - 45
+     - 0.8
+   * - top C1 (T14)
+     - 5_4_balance
+     - 746
+     - 9.0
+   * - top C1 (T14)
+     - 6_final
+     - 113
+     - 3.2
+   * - late-change slice C1
+     - 1_synth
+     - 63
+     - 0.5
+   * - late-change slice C1
+     - 5_4_patch
+     - 4,176
+     - 10.8
+   * - late-change slice C1
      - 6_final
      - 52
      - 1.6
-   * - top T13, T13c
-     - 2_1_floorplan
-     - 9
-     - 0.5
-   * - top T13, T13c
-     - 2_2_pdn
-     - 13
-     - 0.7
-   * - top T13, T13c
-     - 2_3_scan
-     - 7
-     - 0.5
-   * - top T13, T13c
-     - 3_1_global_place
-     - 1,496
-     - 2.1
-   * - top T13, T13c
-     - 3_2_detail_place
-     - 267
-     - 4.9
-   * - top T13, T13c
-     - 3_3_report
-     - 16
-     - 0.7
-   * - top T13, T13c
-     - 4_1_cts
-     - 72
-     - 1.6
-   * - top T13, T13c
-     - 4_2_chains
-     - 12
-     - 0.9
-   * - top T13, T13c
-     - 4_3_repair
-     - 143
-     - 1.8
-   * - top T13, T13c
-     - 5_1_grt
-     - 490
-     - 4.5
-   * - top T13, T13c
-     - 5_1_hold
-     - 316
-     - 4.4
-   * - top T13, T13c
-     - 5_1_slew
-     - 317
-     - 3.7
-   * - top T13, T13c
-     - 5_2_route
-     - 8,480
-     - 37.7
-   * - top T13, T13c
-     - 5_3_eco
-     - 367
-     - 7.2
-   * - top T13, T13c
-     - 5_3_extract
-     - 44
-     - 0.8
-   * - top T13, T13c
-     - 5_4_patch
-     - 6,318
-     - 36.2
-   * - top T13, T13c
-     - 6_final
-     - 114
-     - 3.2
-   * - top T13, T13c
-     - bumps
-     - 10
-     - 0.6
-   * - top T13g
-     - 5_4_balance
-     - 670
-     - 9.0
-   * - top T13g
-     - 6_final
-     - 105
-     - 3.2
-   * - late change E2
-     - 1_synth
-     - 84
-     - 0.5
-   * - late change E2
-     - 5_4_patch
-     - 3,702
-     - 12.3
-   * - late change E2
-     - 6_final
-     - 49
-     - 1.6
 
-Total 27,085 s (7.52 h).
+Total 21,932 s (6.09 h).
 
-The stages alone add up to 7.52 hours when run one after another. A clean
-build has no chain-end patch (6,318 s) but does have the late change's top
-patch, whose first attempt on T13c ran 5,154 s to the end of its route
-(it then stopped on a script edited under it), so the stages come to about
-the same, and the four sign-off runs and the own checks add about two hours, so
-one ``make signoff`` from a clean checkout would take about nine and a half
-hours on this machine against the five it should. The top's detailed route
-(2.4 h), the two late-change patch routes (1.0 and 1.4 h) and the slice's
-route (1.0 h) are the largest parts, because the router makes a whole first
-pass over its level however few nets changed (*Late change on the routed
-slice and top*). The clock balance stage that follows the top's route
-takes 11 minutes and no route.
+The phases of C1 ran as follows. Each phase waits for its slowest step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Started (UTC)
+     - Wall time
+     - Slowest step
+   * - slice
+     - 02:54
+     - 1 h 18 min
+     - the slice to GDS, 4,660 s
+   * - top placement
+     - 04:12
+     - 1 h 12 min
+     - the late-change slice, 4,302 s (the top to its slew stage 3,810 s, the slice's sign-off run 3,592 s)
+   * - top route
+     - 05:24
+     - 2 h 37 min
+     - the top to GDS, 9,418 s
+   * - top checks
+     - 08:01
+     - 49 min, then again
+     - the top's scan shift, 2,932 s; the sign-off run and the flat checks failed when the disk filled
+
+The late change's top and the sign-off runs of the revision have not run in
+C1. Its patch stage took 6,330 s in run E3, and a sign-off run of the top
+about 45 minutes, so ``make signoff`` comes to about nine and a half hours on
+this machine, against the five hours aimed at. The top's detailed route
+(2 h 15 min) and the top's patch route (about 1 h 45 min) are most of the
+time, because the router makes two whole passes over the die in each, however
+few nets changed (*Late change on the routed slice and top*). Threads help
+little there: earlier routes of the top took 8,405 s at twelve threads (T10)
+and 8,480 s at eight (T13).
