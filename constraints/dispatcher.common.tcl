@@ -49,21 +49,29 @@ if {![info exists ::input_hold_margin]} {
   set ::input_hold_margin 0
 }
 
-proc port_budget {outside delay inputs outputs} {
+# The top's mean arrival here counts its own registers only, while the flat check counts every register
+# of both levels, whose mean the slice registers put some 13 ps later at SS. The flow's route swap stage
+# sets port_flat_margin (ps) to time the core ports' input setup and output hold that much tighter.
+# Sign-off leaves it unset.
+if {![info exists ::port_flat_margin]} {
+  set ::port_flat_margin 0
+}
+
+proc port_budget {outside delay inputs outputs {margin 0}} {
   if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $delay [get_ports $inputs]
+    set_input_delay {*}$outside -max [expr {$delay + $margin}] [get_ports $inputs]
     set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] [get_ports $inputs]
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $delay [get_ports $outputs]
-    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+    set_output_delay {*}$outside -min $margin [get_ports $outputs]
   }
 }
 
-port_budget $core_outside 500 {pb_in_valid[*] pb_in_desc[*]} {pb_in_ready[*]}
-port_budget $core_outside 450 {pb_out_ready[*]} {pb_out_valid[*] pb_out_desc[*] pb_out_verdict[*]}
-port_budget $core_outside 610 {eng_disp_credit[*]} {eng_disp_valid[*] eng_disp_data[*]}
-port_budget $core_outside 555 {eng_ret_valid[*] eng_ret_data[*]} {eng_ret_ready[*]}
+port_budget $core_outside 500 {pb_in_valid[*] pb_in_desc[*]} {pb_in_ready[*]} $::port_flat_margin
+port_budget $core_outside 450 {pb_out_ready[*]} {pb_out_valid[*] pb_out_desc[*] pb_out_verdict[*]} $::port_flat_margin
+port_budget $core_outside 610 {eng_disp_credit[*]} {eng_disp_valid[*] eng_disp_data[*]} $::port_flat_margin
+port_budget $core_outside 555 {eng_ret_valid[*] eng_ret_data[*]} {eng_ret_ready[*]} $::port_flat_margin
 port_budget $apb_outside 4000 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} \
   {apb_prdata[*] apb_pready apb_pslverr}
 

@@ -93,6 +93,23 @@ the budgets. The flow and the sign-off run count them from the mean over the
 top's own registers, which the slice views do not open, while the flat check
 counts every register of both levels, and the slice registers put that mean
 about 13 ps later at SS. T13g passed the same two checks by +0.3 and +1.9 ps.
+
+A trial on T14's routed database (not part of C1) ran the swap stage with
+the core ports' input setup and output hold timed 15 ps tighter, then the
+clock balance and final stages, and the flat checks again:
+
+.. code-block:: text
+
+   Setup round 1: 74 endpoints under 15.0 ps, 436 cells swapped   (C1: 68, 386)
+   FLAT_TIMING PASS mode=func  corner=slow setup=10.2 hold=13.8 tns=0.0
+   FLAT_TIMING FAIL mode=func  corner=fast setup=156.9 hold=-5.3 tns=0.0
+   CLOCK_INSERTION FAIL corner=slow clock=clk max=597.9 min=500.9 skew=97.0
+
+The input setup miss is gone, but the output hold misses stay, because the
+output registers are already RVT and a flavour swap has no slower cell to
+give. They need delay cells in the hold stage, before the route, with the
+same margin. The swap stage's margin is now in the flow (``PORT_FLAT_MARGIN``
+in ``flow/top.mk``), so a new build of the top takes it.
 The clock insertion at SS misses too, by 2.9 ps, while its skew passes:
 
 .. code-block:: text

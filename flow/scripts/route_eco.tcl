@@ -22,6 +22,7 @@ foreach net [$block getNets] {
   }
 }
 set ::clock_tree_built 1
+set ::port_flat_margin $::env(PORT_FLAT_MARGIN)
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 
