@@ -118,7 +118,26 @@ The clock insertion at SS misses too, by 2.9 ps, while its skew passes:
 
 T13g, balanced on the same stage from a tree built to the older slice
 figure, read 591.5 ps and 89.0 ps. The floorplan rules pass on both levels
-(26 and 32 checks).
+(26 and 32 checks), and the scan shift of all 37 chains passes (57,592
+flops, the same chains as T13g).
+
+T14's sign-off run (``signoff/dispatcher.toml``) fails one clock item, the
+skew of the port registers at SS:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk: 0.061665 ns (at most 0.05555), eng_disp_data[1001]_reg/CLK at 0.5426, mean 0.6043; 269 of 1600 port registers over
+
+T13g read 50.9 ps there. The dispatch output registers now arrive up to 61.7
+ps before the top's mean, the same early top branch that costs the outputs'
+flat hold. So T14's clock tree, built to the shorter slice figure and then
+balanced for the least skew over both levels, misses three clock figures at
+once (flat insertion, port skew, and through the port budgets the flat
+checks), where T13g's tree, built to the longer figure and balanced the same
+way, met them narrowly.
 
 Disk space
 ----------
@@ -132,7 +151,11 @@ parasitics, equivalence, crossings, bench and coverage before its deck step
 stopped. Space was freed from the old runs' folders, the build was stopped
 before its patch phase, and ``make signoff`` was started again in the same
 folder at 08:49, where it reruns only the steps that had not ended with
-status 0.
+status 0. Its sign-off run was then killed by the kernel for memory (status
+137), while the swap-stage trial below ran beside it, and the same command
+(``signoff run signoff/dispatcher.toml -j 8 --record``) was run again by hand
+in C1's folder. The flat checks and the scan shift ran again within the
+build.
 
 Changes during the build
 ------------------------
