@@ -240,8 +240,12 @@ The base is signed off stage by stage: the slice on run S12 and the top on
 run T13g each give SIGNOFF PASS, and the flat checks, the floorplan rules and
 the scan shift of all 37 chains pass on them. Flat setup at SS (+0.3 ps) and
 flat hold at FF (+1.9 ps) leave little margin, and were read on the flow's
-own extraction. No ``make signoff`` has yet finished from a clean checkout,
-so the design as a whole is not signed off.
+own extraction. The first ``make signoff`` from a clean checkout (build C1)
+repeats the slice exactly, but its top (run T14) misses flat insertion
+(597.9 ps at SS), flat setup (-2.2 ps at SS) and flat hold (-5.3 ps at FF),
+and its sign-off run fails the port registers' clock skew (61.7 ps at SS
+against 55.6 ps). So the design as a whole is not signed off, and the port
+timing above holds for T13g, not for T14.
 
 The late-change top is not signed off. Its first build (run E3) failed the
 slew limit on the read bit's long wires (440.6 ps against 320 ps) and flat
