@@ -122,7 +122,9 @@ figure, read 591.5 ps and 89.0 ps. The floorplan rules pass on both levels
 flops, the same chains as T13g).
 
 T14's sign-off run (``signoff/dispatcher.toml``) fails one clock item, the
-skew of the port registers at SS:
+skew of the port registers at SS, and passes everything else, the deck
+included. Setup holds by +10.3 ps at SS and hold by only +0.2 ps at FF
+(T13g: +16.6 and +8.2 ps):
 
 .. code-block:: text
 
@@ -130,6 +132,11 @@ skew of the port registers at SS:
    PASS  electrical   13 of 13 items passed
    FAIL  clocks       15 of 16 items passed
            fail port_skew/func/SS/clk: 0.061665 ns (at most 0.05555), eng_disp_data[1001]_reg/CLK at 0.5426, mean 0.6043; 269 of 1600 port registers over
+   PASS  drc          3 of 3 items passed, 3317 s
+   SIGNOFF FAIL dispatcher (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures were recorded in C1's own copy of ``runs/signoff.csv`` only. The
+committed file keeps T13c's, since T14 is not signed off.
 
 T13g read 50.9 ps there. The dispatch output registers now arrive up to 61.7
 ps before the top's mean, the same early top branch that costs the outputs'

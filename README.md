@@ -26,8 +26,9 @@ late-change slice bit for bit as runs S12 and E2, and the slice's sign-off run
 in it gives SIGNOFF PASS. Its top, run T14, misses the project's flat checks
 by a few picoseconds: insertion 597.9 ps at SS against 595 ps, flat setup
 -2.2 ps at SS on an engine return input and flat hold -5.3 ps at FF on engine
-dispatch outputs, and its sign-off run fails the port registers' clock skew
-(61.7 ps at SS against 55.6 ps, T13g 50.9 ps). The port budgets' reference is the cause of the last two:
+dispatch outputs, and its sign-off run (28 checks passed, the deck
+included) fails only the port registers' clock skew (61.7 ps at SS against
+55.6 ps, T13g 50.9 ps). The port budgets' reference is the cause of the last two:
 the flow and the sign-off command count them from the mean arrival at the
 top's own registers, the flat check from every register of both levels. C1
 stopped before the late change's top.
