@@ -4,7 +4,6 @@
     "rtl/dispatcher_pkg.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/rr_arbiter.sv",
-    "rtl/common/skid_buffer.sv",
     "rtl/common/sram_128x64_1r1w.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/slice/dispatch_queue.sv",

@@ -29,7 +29,6 @@
     "files": [
       "rtl/common/reset_sync.sv",
       "rtl/common/rr_arbiter.sv",
-      "rtl/common/skid_buffer.sv",
       "rtl/common/sync_2ff.sv",
       "rtl/top/apb_slave.sv",
       "rtl/top/core_regs.sv",

@@ -29,7 +29,7 @@ max = 0
 # have. It drives one counter through 262,161 maximum-length descriptors (about 270,000 cycles).
 [[extra_bench]]
 top = "dispatcher_tb"
-files = ["build/eco/src/rtl/common/reset_sync.sv", "build/eco/src/rtl/common/rr_arbiter.sv", "build/eco/src/rtl/common/skid_buffer.sv", "build/eco/src/rtl/common/sync_2ff.sv", "build/eco/src/rtl/top/apb_slave.sv", "build/eco/src/rtl/top/core_regs.sv", "build/eco/src/rtl/top/dispatch_xbar.sv", "build/eco/src/rtl/top/dispatcher.sv", "build/eco/src/rtl/top/engine_credit.sv", "build/eco/src/rtl/top/promo_token.sv", "build/eco/src/rtl/top/rank_select.sv", "build/eco/src/rtl/top/return_xbar.sv", "build/eco/src/tb/dispatcher_tb_pkg.sv", "build/eco/src/tb/dispatcher_tb.sv", "build/eco/src/tb/tb_apb_master.sv", "build/eco/src/tb/tb_engines.sv", "build/eco/src/tb/tb_pb_sink.sv", "build/eco/src/tb/tb_pb_source.sv", "build/eco/src/tb/tb_scoreboard.sv"]
+files = ["build/eco/src/rtl/common/reset_sync.sv", "build/eco/src/rtl/common/rr_arbiter.sv", "build/eco/src/rtl/common/sync_2ff.sv", "build/eco/src/rtl/top/apb_slave.sv", "build/eco/src/rtl/top/core_regs.sv", "build/eco/src/rtl/top/dispatch_xbar.sv", "build/eco/src/rtl/top/dispatcher.sv", "build/eco/src/rtl/top/engine_credit.sv", "build/eco/src/rtl/top/promo_token.sv", "build/eco/src/rtl/top/rank_select.sv", "build/eco/src/rtl/top/return_xbar.sv", "build/eco/src/tb/dispatcher_tb_pkg.sv", "build/eco/src/tb/dispatcher_tb.sv", "build/eco/src/tb/tb_apb_master.sv", "build/eco/src/tb/tb_engines.sv", "build/eco/src/tb/tb_pb_sink.sv", "build/eco/src/tb/tb_pb_source.sv", "build/eco/src/tb/tb_scoreboard.sv"]
 plusargs = ["+test=saturate +seed=21 +verilator+rand+reset+2 +verilator+seed+21"]
 
 [[mode]]
@@ -86,6 +86,10 @@ output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cold_rst_n"
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
