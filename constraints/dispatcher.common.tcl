@@ -64,7 +64,7 @@ proc port_budget {outside delay inputs outputs {margin 0}} {
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $delay [get_ports $outputs]
-    set_output_delay {*}$outside -min $margin [get_ports $outputs]
+    set_output_delay {*}$outside -min [expr {-$margin}] [get_ports $outputs]
   }
 }
 

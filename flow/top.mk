@@ -176,9 +176,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_slew.odb flow/scripts/detail_route.
 
 # Threshold-voltage swaps for the last setup and hold misses, on extracted wires, with no new routing.
 # The core ports' input setup and output hold are timed 15 ps tighter, the difference between the flat
-# mean arrival and the top's own at SS plus a few picoseconds. On T14 this took eng_ret_valid[15] from
-# -2.2 to +10.2 ps of flat setup at SS. Its output hold misses (-5.3 ps at FF) stayed, because the
-# output registers were already RVT and a swap has no slower flavour to give.
+# mean arrival and the top's own at SS plus a few picoseconds.
 $(TOP_BUILD)/5_3_eco.odb: export PORT_FLAT_MARGIN = 15
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/route_extract.tcl flow/scripts/route_eco.tcl $(TOP_SDC_FILES)
 	$(call TOP_STAGE,5_3_extract,route_extract.tcl)
