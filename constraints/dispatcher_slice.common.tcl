@@ -43,7 +43,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # | return           | ret_valid, ret_data                      | 400 |                                |     |
 # | promotion        | promo_token, promo_set                   | 400 | promo_valid, _engines, _count  | 700 |
 # | config, status   | cfg_*, status_sel, _clear, _spare_clear  | 400 | status_data, status_spare      | 700 |
-# | reset            | rst_n                                    | 400 | none                           |     |
+# | reset            | rst_n, cold_rst_n                        | 400 | none                           |     |
 # | test             | scan_en, test_mode, scan_in              | 400 | scan_out                       | 700 |
 #
 # Packet-buffer ports take the top's pin budget (500 ps in, 450 ps out) plus the top's share for the port
@@ -90,7 +90,7 @@ output_budget 700 {promo_valid promo_engines[*] promo_count[*]}
 input_budget 400 {cfg_* status_sel[*] status_clear[*] status_spare_clear}
 output_budget 700 {status_data[*] status_spare}
 
-input_budget 400 {rst_n}
+input_budget 400 {rst_n cold_rst_n}
 
 # Slice number
 # The top ties slice_id to the instance's number, so it never changes and gets a bound of one cycle with

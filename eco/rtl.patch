@@ -83,15 +83,15 @@ Late change of the RTL, with saturating sketch adders, the slice's meter-saturat
    assign less[1] = s4_counter[2] < s4_counter[0];
 --- a/rtl/slice/dispatcher_slice.sv
 +++ b/rtl/slice/dispatcher_slice.sv
-@@ -89,7 +89,6 @@
+@@ -92,7 +92,6 @@
    logic [5:0]  table_occupancy;
  
    assign scan_out = '0;
 -  assign status_spare = 1'b0;
  
-   // Local copy of the core reset, bypassed in test mode so that the pin controls it
+   // Local copies of the resets, bypassed in test mode so that the pins control them
    always_ff @(posedge clk) begin
-@@ -111,21 +110,23 @@
+@@ -116,21 +115,23 @@
    );
  
    sketch_meter u_sketch (

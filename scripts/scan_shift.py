@@ -596,7 +596,7 @@ def main():
     parser.add_argument("--top", required=True, help="top module")
     parser.add_argument("--chains", required=True, type=int, help="number of chains, on scan_in[i] and scan_out[i]")
     parser.add_argument("--clocks", default="clk,pclk", help="clock ports driven in shift mode (those present)")
-    parser.add_argument("--resets", default="rst_n,presetn",
+    parser.add_argument("--resets", default="rst_n,cold_rst_n,presetn",
                         help="active-low resets held high (those present), so that no clock gate is open for reset")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/scan_shift", help="folder for the bench and logs")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))

@@ -124,6 +124,13 @@ reason = "APB reset input, asserted and released through the APB reset synchroni
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
+from = ["presetn"]
+to = ["u_cold_reset.stage1_q_reg"]
+reason = "APB reset input into the core domain for the cold reset, through its own reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
 from = ["slice_rst_n_q_reg"]
 reason = "the core reset as the APB side sees it, through a two-flop synchronizer on pclk"
 

@@ -63,6 +63,10 @@ name = "rst_n"
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = "cold_rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
 name = "test_mode"
 input_ns = [0.0, 0.4]
 

@@ -248,6 +248,24 @@ class ReorderBufferTest(unittest.TestCase):
         self.assertEqual(self.answer(index, gen, 4), "dropped")
         self.assertEqual(self.buffer.return_drops, 4)
 
+    def test_return_over_core_reset(self):
+        held = [self.dispatch() for _ in range(4)]
+        self.assertEqual([gen for _, gen in held], [1, 1, 1, 1])
+        self.buffer.core_reset()
+
+        fresh = [self.dispatch() for _ in range(4)]
+        self.assertEqual(fresh, [(0, 0), (1, 0), (2, 0), (3, 0)])
+        self.assertEqual(self.answer(*held[0], verdict=7), "dropped")
+        self.assertEqual(self.buffer.return_drops, 1)
+        self.assertEqual(self.buffer.badtag, self.SLICE << 25 | 0 << 17 | 1 << 16)
+        self.assertEqual(self.answer(*fresh[0], verdict=2), "done")
+        self.assertEqual([(r.index, r.verdict) for r in self.buffer.release()], [(0, 2)])
+
+    def test_return_over_cold_reset(self):
+        self.dispatch()
+        self.buffer.cold_reset()
+        self.assertEqual(self.buffer.allocate(0), (0, 1))
+
     def test_age_limit_rule(self):
         self.assertIsNone(effective_age_limit(0))
         self.assertEqual(effective_age_limit(1), 16)

@@ -145,7 +145,7 @@ foreach channel [lrange $channels 0 1] {
 # Every signal pin is on the south edge, which faces the top's spine, on M5. Groups run west to east in the
 # order of the descriptor's path through the slice: ingress under the first sketch pair, egress under the
 # reorder banks, and the clock near the middle. Pins are four M5 tracks apart inside a group, which puts
-# 500 pins in 96 um. The 396 ports take 76 um, and the groups are spread over the whole edge.
+# 500 pins in 96 um. The 397 ports take 76 um, and the groups are spread over the whole edge.
 proc ports_in_order {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -162,7 +162,7 @@ set groups [list \
   [ports_in_order {pb_in_valid pb_in_desc[*] pb_in_ready}] \
   [ports_in_order {disp_valid disp_engine[*] disp_data[*] disp_ready disp_cancel disp_cancel_index[*] disp_grant disp_drop}] \
   [ports_in_order {promo_token promo_set[*] promo_valid promo_engines[*] promo_count[*]}] \
-  [ports_in_order {scan_in[*] scan_en test_mode clk rst_n slice_id[*] scan_out[*]}] \
+  [ports_in_order {scan_in[*] scan_en test_mode clk rst_n cold_rst_n slice_id[*] scan_out[*]}] \
   [ports_in_order {cfg_* status_*}] \
   [ports_in_order {ret_valid ret_data[*]}] \
   [ports_in_order {pb_out_valid pb_out_desc[*] pb_out_verdict[*] pb_out_ready}] \

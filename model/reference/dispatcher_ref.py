@@ -479,6 +479,17 @@ class ReorderBuffer:
             if entry.quarantined:
                 entry.out = False
 
+    def core_reset(self):
+        """A core reset alone: every entry and count is cleared, and each entry keeps its gen."""
+        gens = [entry.gen for entry in self.entries]
+        self.__init__(self.slice_id)
+        for entry, gen in zip(self.entries, gens):
+            entry.gen = gen
+
+    def cold_reset(self):
+        """Both resets at once, as at power-up: the gens restart at 0 as well."""
+        self.__init__(self.slice_id)
+
 
 # Slice
 

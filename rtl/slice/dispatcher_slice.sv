@@ -7,6 +7,7 @@ module dispatcher_slice
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cold_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [SLICE_SCAN_CHAINS-1:0] scan_in,
@@ -55,6 +56,8 @@ module dispatcher_slice
 
   logic        rst_n_q;
   logic        local_rst_n;
+  logic        cold_rst_n_q;
+  logic        local_cold_rst_n;
 
   logic [63:0] s0_desc;
   logic        s0_advance;
@@ -91,12 +94,14 @@ module dispatcher_slice
   assign scan_out = '0;
   assign status_spare = 1'b0;
 
-  // Local copy of the core reset, bypassed in test mode so that the pin controls it
+  // Local copies of the resets, bypassed in test mode so that the pins control them
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
+    cold_rst_n_q <= cold_rst_n;
   end
 
   assign local_rst_n = test_mode ? rst_n : rst_n_q;
+  assign local_cold_rst_n = test_mode ? cold_rst_n : cold_rst_n_q;
 
   slice_intake u_intake (
     .clk         (clk),
@@ -172,6 +177,7 @@ module dispatcher_slice
   reorder_buffer u_reorder (
     .clk               (clk),
     .rst_n             (local_rst_n),
+    .cold_rst_n        (local_cold_rst_n),
     .slice_id          (slice_id),
     .alloc_ready       (alloc_ready),
     .alloc_index       (alloc_index),

@@ -7,6 +7,7 @@ module reorder_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cold_rst_n,
   input  logic [2:0]  slice_id,
 
   output logic        alloc_ready,
@@ -171,7 +172,6 @@ module reorder_buffer
       tail_plus1 <= 8'd1;
       tail_free <= 1'b1;
       tail_quarantined <= 1'b0;
-      tail_gen <= 1'b0;
     end else begin
       if (tail_advance) begin
         tail_ptr <= tail_ptr + 9'd1;
@@ -179,8 +179,11 @@ module reorder_buffer
       end
       tail_free <= entry_free[tail_next];
       tail_quarantined <= entry_quarantined[tail_next];
-      tail_gen <= entry_gen[tail_next];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_gen <= entry_gen[tail_next];
   end
 
   // head release or skip
@@ -371,11 +374,20 @@ module reorder_buffer
       entry_alloc <= '0;
       entry_queued <= '0;
       entry_out <= '0;
-      entry_gen <= '0;
     end else begin
       entry_alloc <= tail_select | (entry_alloc & ~(head_select & {N{release_head}}));
       entry_queued <= tail_select | (entry_queued & ~grant_select & ~drop_select & ~(head_select & {N{remove}}));
       entry_out <= grant_select | (entry_out & ~return_select & ~({N{cfg_flush}} & ~entry_alloc));
+    end
+  end
+
+  // The gens survive a core reset, so that the first use of an index after it has the other gen than the
+  // index's last use before it, and a return held over the reset is dropped. Only a cold reset (both
+  // resets at once, as at power-up) clears them.
+  always_ff @(posedge clk) begin
+    if (!cold_rst_n) begin
+      entry_gen <= '0;
+    end else if (rst_n) begin
       entry_gen <= entry_gen ^ tail_select;
     end
   end

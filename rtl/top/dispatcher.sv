@@ -54,6 +54,8 @@ module dispatcher
   logic core_rst_n;
   logic slice_rst_n_q;
   logic apb_rst_n;
+  logic apb_rst_core_n;
+  logic slice_cold_rst_n_q;
 
   // slice dispatch side
   logic [PORTS-1:0]                   disp_valid;
@@ -140,10 +142,21 @@ module dispatcher
     .rst_n_out(apb_rst_n)
   );
 
+  // The APB reset on clk, for the cold reset alone
+  reset_sync u_cold_reset (
+    .clk      (clk),
+    .rst_n_in (presetn),
+    .test_mode(test_mode),
+    .rst_n_out(apb_rst_core_n)
+  );
+
   // The slices and the APB side take the core reset from this flop, so both
   // see a clean register output. It lags the top's own reset by one cycle.
+  // The cold reset is low while both resets are, as at power-up, and clears
+  // the state that a core reset alone keeps (the reorder gens).
   always_ff @(posedge clk) begin
     slice_rst_n_q <= core_rst_n;
+    slice_cold_rst_n_q <= core_rst_n | apb_rst_core_n;
   end
 
   // Configuration and status stage of each column. Every column has the same
@@ -200,6 +213,7 @@ module dispatcher
   dispatcher_slice u_slice0 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*0 +: 4]),
@@ -242,6 +256,7 @@ module dispatcher
   dispatcher_slice u_slice1 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*1 +: 4]),
@@ -284,6 +299,7 @@ module dispatcher
   dispatcher_slice u_slice2 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*2 +: 4]),
@@ -326,6 +342,7 @@ module dispatcher
   dispatcher_slice u_slice3 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*3 +: 4]),
@@ -368,6 +385,7 @@ module dispatcher
   dispatcher_slice u_slice4 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*4 +: 4]),
@@ -410,6 +428,7 @@ module dispatcher
   dispatcher_slice u_slice5 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*5 +: 4]),
@@ -452,6 +471,7 @@ module dispatcher
   dispatcher_slice u_slice6 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*6 +: 4]),
@@ -494,6 +514,7 @@ module dispatcher
   dispatcher_slice u_slice7 (
     .clk               (clk),
     .rst_n             (slice_rst_n_q),
+    .cold_rst_n        (slice_cold_rst_n_q),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[4*7 +: 4]),
