@@ -86,14 +86,17 @@ top balances its registers to the slice registers' arrival, not to the slice
 clock pins (*Elephant-flow dispatcher: design specification*, section
 Clocking). No insertion figure is given for ``pclk``.
 
-===========================  ======  ======  ==========  ==========
-Figure (run T13g with S12)   Target  SS      TT          FF
-===========================  ======  ======  ==========  ==========
-Flat insertion (ps)          595     591.5   491.6       439.1
-Flat skew (ps)               100     89.0    82.1        77.1
-Port-register skew (ps)      55.6    50.9    not given   not given
-Clock pin slew (ps)          60      49.4 at the worst corner
-===========================  ======  ======  ==========  ==========
++----------------------------+--------+-------+-----------+-----------+
+| Figure (run T13g with S12) | Target | SS    | TT        | FF        |
++============================+========+=======+===========+===========+
+| Flat insertion (ps)        | 595    | 591.5 | 491.6     | 439.1     |
++----------------------------+--------+-------+-----------+-----------+
+| Flat skew (ps)             | 100    | 89.0  | 82.1      | 77.1      |
++----------------------------+--------+-------+-----------+-----------+
+| Port-register skew (ps)    | 55.6   | 50.9  | not given | not given |
++----------------------------+--------+-------+-----------+-----------+
+| Clock pin slew (ps)        | 60     | 49.4 at the worst corner      |
++----------------------------+--------+-------------------------------+
 
 Resets and test
 ===============
@@ -114,14 +117,15 @@ Reset         Clock   Minimum low time              Takes effect
 
 A core reset loses every descriptor in flight, so the packet buffer and the
 engines must be reset with it (*Elephant-flow dispatcher: interface
-specification*, section Resets).
+specification*, section Resets). A cold reset, which also clears the reorder
+gens, needs both resets low together, as at power-up.
 
 The block is full scan with 37 chains. Bits 4p+3 to 4p of ``scan_in`` and
 ``scan_out`` are the four chains of slice p and bits 35 to 32 the top's core
 chains, all on ``clk``, and bit 36 is the top's ``pclk`` chain. Both clocks
 shift at 10 ns with ``scan_en`` high. ``test_mode`` is held high for the whole
-scan test and bypasses both reset synchronizers and the slice's boundary
-reset register. The chains of run T13g hold 84 to 2,297 flops, 57,592 in
+scan test and bypasses the reset synchronizers and the slice's boundary
+reset registers. The chains of run T13g hold 84 to 2,297 flops, 57,592 in
 all, and four of them invert end to end. In the late-change revision one
 chain of each slice is one flop longer.
 

@@ -191,6 +191,11 @@ for port p.
      - 1
      - Synchronous core reset from the top's synchronizer, registered again
        in the slice
+   * - ``cold_rst_n``
+     - in
+     - 1
+     - Synchronous cold reset from a top register, low only while both resets
+       are, registered again in the slice. It clears the reorder gens alone.
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -615,8 +620,8 @@ is ignored without an error. An access while the core is in reset ends with
      - ``AGE_LIMIT``
      - RW
      - 0x00001000
-     - [15:0] Head-age limit in ``clk`` cycles, 0 = timer off, 1 to 15 act
-       as 16
+     - [15:0] Head-age limit in ``clk`` cycles. 0 = timer off, and the
+       head's age does not count. 1 to 15 act as 16.
    * - 0x014
      - ``SPREAD``
      - RW
@@ -702,7 +707,9 @@ slice block, and 0x200 and above.
      - Tag of the newest dropped return, and whether one was dropped since
        the last clear
    * - ``OUTSTANDING``
-     - Words granted to the engine and not yet credited
+     - Words granted to the engine and not yet credited. Only credits and a
+       core reset lower it, so an engine that lost words in a reset of its own
+       must credit each of them before it is sent words again.
    * - ``DEFICIT``
      - ``OUTSTANDING`` x ``WEIGHT`` plus the promotion charge. It can trail
        ``OUTSTANDING`` by a few cycles.
@@ -715,7 +722,8 @@ slice block, and 0x200 and above.
 
 The epoch timer counts ``clk`` cycles. Writing ``EPOCH_PERIOD`` restarts it,
 so the first automatic pulse comes one period after the write, and one
-follows every period after that. A ``CTRL`` write does not restart the timer.
+follows every period after that. A pulse that the old period made due in the
+cycle of the write still comes. A ``CTRL`` write does not restart the timer.
 
 
 Where requests meet
@@ -763,6 +771,10 @@ Where requests meet
      - Dropped and counted, unless the index has since been reused twice, in
        which case it can match the new packet. Software must flush only for an
        engine that will not return.
+   * - A return held over a core reset alone, and the first new descriptor
+       at its index
+     - The new descriptor carries the other gen, so the return is dropped
+       and never reaches it. The descriptor waits for its own return.
    * - A counter clear (``SLICE_CLEAR``) and an increment of that counter in
        one cycle
      - The increment is kept, and the counter reads 1 afterwards.
@@ -774,9 +786,10 @@ Where requests meet
      - The new tag wins. ``BADTAG`` holds that return's tag and
        ``BADTAG_VALID`` reads 1.
    * - An ``ENG_CFG`` write and a grant to that engine
-     - A grant in the cycle in which the new value arrives uses the old one.
-       The write closes the engine for one cycle, after which grants follow
-       the new ``LIMIT``.
+     - A word granted in the cycle in which the new value arrives was chosen
+       by the old one. The engine's arbiter chooses no word in the cycle in
+       which the new value arrives, and chooses by the new ``LIMIT`` from the
+       next cycle.
    * - ``LIMIT`` lowered below the outstanding count
      - No word is recalled. The engine gets no grant until its count has
        fallen below the new limit. ``LIMIT`` = 0 stops the engine, and its
@@ -795,10 +808,12 @@ Where requests meet
        releases the head at once.
    * - An epoch pulse against sketch updates in flight
      - An update in S2 to S4 at the pulse loses its live flag. It still
-       reports its estimate and can make its flow heavy or a candidate after
-       the pulse, but it writes no counter and is not forwarded into a later
-       update. The pulse clears the word valid bits at the same edge as any
-       write-back, and the clear wins.
+       reports its estimate, which counts every earlier byte of the old epoch,
+       the other caught updates included, and can make its flow heavy or a
+       candidate after the pulse, but it writes no counter and is not
+       forwarded into an update that reaches S2 after the pulse. The pulse
+       clears the word valid bits at the same edge as any write-back, and the
+       clear wins.
    * - An epoch pulse against the elephant table
      - The pulse wins over a heavy mark and a new candidate of that cycle. A
        promotion in the pulse cycle is made and its entry starts the new
@@ -818,11 +833,11 @@ Resets
 ======
 
 Each reset is asynchronous at its pin, is synchronized inside its domain by
-two flops, and then acts synchronously. The core reset takes effect up to
-three ``clk`` cycles after ``rst_n`` falls and ends up to three cycles after
-it rises. The APB reset takes effect up to three ``pclk`` edges after
-``presetn`` falls and ends likewise. With ``test_mode`` high both
-synchronizers are bypassed.
+two flops, and then acts synchronously. The core reset takes effect at the
+top's registers at the third ``clk`` edge after ``rst_n`` falls and at the
+slices' at the fifth, and ends after as many edges once it rises. The APB
+reset takes effect up to three ``pclk`` edges after ``presetn`` falls and ends
+likewise. With ``test_mode`` high the synchronizers are bypassed.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -837,7 +852,7 @@ synchronizers are bypassed.
        ``pclk``. It needs one period for the phase of its first edge, two for
        the synchronizer and one to end the access in flight with
        ``apb_pslverr`` and drop its request while the core is still in reset.
-       The core's own three-cycle entry and its pipeline are cleared well
+       The core's own five-cycle entry and its pipeline are cleared well
        within that time.
    * - ``presetn``
      - Four ``pclk`` periods (40 ns)
@@ -847,18 +862,39 @@ synchronizers are bypassed.
 A core reset alone loses every descriptor in the slices and the top: the
 contents of the intake, the pipeline, the reorder buffers, the skids and the
 credit counts. The packet buffer and the engines must therefore be reset with
-it. A return or credit that arrives afterwards for a word sent before the reset
-is dropped and counted. Every core register returns to its reset value, and an
-APB access that overlaps the core reset as the APB side sees it ends with
+it. Every core register returns to its reset value except the gen of each
+reorder entry, which a core reset alone keeps, so the first use of an index
+after the reset carries the other gen than its last use before it. A return
+for a word sent before the reset is then dropped and counted, provided it
+arrives before its index has been used twice after the reset, the limit for
+every late or duplicate return. A credit for a word sent before the reset is
+dropped and counted while its engine's count is zero, and is taken for a
+newer word after that, so the engines must not credit words from before the
+reset.
+
+For example, port p sends four descriptors after power-up, which take indices
+0 to 3 with gen 1, and ``rst_n`` then goes low for 36 ``clk`` cycles. The
+port's next four descriptors take indices 0 to 3 with gen 0. When the engine
+that held the first old word returns it (slice p, index 0, gen 1, verdict 7),
+the return is dropped, ``RETURN_DROPS`` reads 1 and ``BADTAG`` holds its tag,
+and the new descriptor at index 0 leaves ``pb_out`` with its own engine's
+verdict.
+
+An APB access that overlaps the core reset as the APB side sees it ends with
 ``apb_pslverr``, read data 0 and no write. The core acts only on an APB
 request that rises after its own reset has ended, so an access is never
 performed twice.
 
 An APB reset alone aborts the access in flight without ``apb_pready``. A write
 whose request had already reached the core may still land. Every core
-register keeps its value otherwise, and traffic is not disturbed.
+register keeps its value otherwise, the gens included, and traffic is not
+disturbed.
 
-Both resets together behave as a core reset followed by an idle APB side.
+Both resets low together for at least three ``clk`` cycles, as at power-up,
+make a cold reset. It behaves as a core reset followed by an idle APB side,
+and it also clears the gens, so the first use of every index after it carries
+gen 1. A return from before a cold reset can then match a new descriptor, so
+the engines must be reset with both.
 
 .. list-table:: Ports during and after a core reset
    :header-rows: 1
@@ -869,7 +905,8 @@ Both resets together behave as a core reset followed by an idle APB side.
      - After
    * - ``pb_in_ready``, ``eng_ret_ready``
      - Low
-     - High within four ``clk`` cycles after ``rst_n`` rises
+     - ``eng_ret_ready`` high from cycle 3, ``pb_in_ready`` from cycle 5
+       (cycle 1 is the first full cycle after ``rst_n`` rises)
    * - ``pb_out_valid``, ``eng_disp_valid``
      - Low
      - Low until a descriptor is released or a word granted
@@ -884,9 +921,10 @@ Both resets together behave as a core reset followed by an idle APB side.
      - Low in the RTL
 
 During an APB reset ``apb_pready`` and ``apb_pslverr`` are low and
-``apb_prdata`` reads 0. In the up to three cycles between ``rst_n`` falling
-and the core reset taking effect, transfers can still complete, and they are
-lost with the rest.
+``apb_prdata`` reads 0. Between ``rst_n`` falling and the core reset taking
+effect, transfers can still complete for up to three cycles at the engine
+ports and up to five at ``pb_in`` and ``pb_out``, and they are lost with the
+rest.
 
 The first access after a reset ends as follows. Here cycle 1 is the first
 full cycle of the clock concerned after the reset pin rises.
@@ -900,8 +938,9 @@ full cycle of the clock concerned after the reset pin rises.
      - Outcome
    * - ``rst_n``
      - Descriptor offered in cycle 1
-     - Waits for ``pb_in_ready`` (at most four cycles) and is then handled
-       normally. It gets reorder index 0 with gen 1.
+     - Waits for ``pb_in_ready`` and is then handled normally. It gets
+       reorder index 0, with gen 1 after power-up or a cold reset, and after a
+       core reset alone with the other gen than the index's last use.
    * - ``rst_n``
      - APB access with its setup phase in ``pclk`` cycle 1
      - Overlaps the core reset as the APB side sees it. Ends with
@@ -922,4 +961,7 @@ full cycle of the clock concerned after the reset pin rises.
        ``pclk`` period longer.
    * - Both, released apart
      - Either
-     - The reset released later decides, as in the rows above.
+     - The reset released later decides, as in the rows above. When ``rst_n``
+       rises less than three ``pclk`` periods after ``presetn``, an access
+       with its setup phase in ``pclk`` cycle 1 after ``rst_n`` can also
+       complete normally.

@@ -106,8 +106,8 @@ Sketch loop and forwarding
 The macro reads at the end of S1, its data arrives in S2, the add is in S3
 and the write lands at the end of S4. An update that entered S1 one, two or
 three cycles earlier has therefore not reached the macro when a later update
-reads the same word, and we forward whole words to cover them. Only updates
-that will write (same word, current epoch) are forwarded.
+reads the same word, and we forward whole words to cover them. Only live
+updates of the same word are forwarded (see Lazy epoch clear).
 
 The two older ones are in S4 and S5 while the reader is in S2. Their words are
 already in registers, so S2 takes the newer of them instead of the read data
@@ -177,23 +177,23 @@ the word.
 
 Each update carries a live flag from S2 on. It is set when the update is
 registered in S2 and cleared by any epoch pulse while the update is still in
-S2 to S4. Only a live update writes the macro, sets a valid flop or is
-forwarded into a later update. An update whose flag was cleared still sends
-its estimate to S5, and that estimate is compared with the threshold as
-computed. When the pulse falls in the cycle in which an update is in S4, that
-update does write the macro, but the clear wins over the set of its valid
-flop, so the word still reads as zero afterwards. Because the flag is cleared
-by any pulse rather than compared against a one-bit epoch, pulses may come in
-any spacing. The sketch-pipeline model showed that a one-bit epoch compare
-fails for pulses one or two cycles apart.
+S2 to S4. Only a live update writes the macro or sets a valid flop.
+Forwarding is chosen in S2 from the live flags of that cycle, so the updates
+that one pulse catches still forward into each other, and none is forwarded
+into an update that reaches S2 after the pulse. An update whose flag was
+cleared still sends its estimate to S5, and that estimate is compared with
+the threshold as computed. When the pulse falls in the cycle in which an
+update is in S4, that update does write the macro, but the clear wins over
+the set of its valid flop, so the word still reads as zero afterwards.
+Because the flag is cleared by any pulse rather than compared against a
+one-bit epoch, pulses may come in any spacing. The sketch-pipeline model
+showed that a one-bit epoch compare fails for pulses one or two cycles apart.
 
 In the example above, let the pulse arrive in cycle t+2. A is in S3 and B in
-S2, so both flags are cleared at the end of t+2. Neither writes, and B does
-not take A's sum. A reports 2,500 and B reports 1,064, so B's estimate misses
-the 1,500 bytes of A, which no longer count in either epoch. This is the only
-case where an estimate leaves out earlier bytes of its flow: a descriptor
-within three cycles after the pulse can miss the updates caught by that
-pulse. The next update of word 0x3B reads zero and starts the new epoch.
+S2, so both flags are cleared at the end of t+2. Neither writes, but B's
+select was registered in t+2, so B still takes A's sum. A reports 2,500 and B
+2,564, the estimates of the old epoch. The next update of word 0x3B reads
+zero and starts the new epoch.
 
 
 Elephant table
@@ -316,8 +316,11 @@ and odd index). Each entry has these flops: ``alloc`` (holds a descriptor that
 has not been released), ``queued`` (its word is in the slice or in the top
 skid and not yet granted), ``out`` (granted, return awaited), ``done``,
 ``verdict`` and ``gen``. An entry is free when ``alloc``, ``queued`` and
-``out`` are all clear. Allocation toggles ``gen``, and because the flops reset
-to zero, the first use of every index after reset has ``gen`` = 1.
+``out`` are all clear. Allocation toggles ``gen``. The gens hold through a core
+reset alone, so the first use of an index after it carries the other gen than
+its last use before it and a return held over the reset does not match it. Only
+a cold reset (``cold_rst_n``, see Resets) clears them, and the first use of
+every index after it has ``gen`` = 1.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -432,9 +435,11 @@ buffer that drives ``pb_out``. One descriptor leaves per cycle while
 its timeout, its S1 write has always landed long before, and the head read and
 the S1 write never address the same entry.
 
-The tail skips a quarantined entry, which costs one intake cycle, and waits on
-a cancelling entry until the top answers, which takes a few cycles. The head
-moves over entries that were already released.
+The tail skips a quarantined entry one cycle after reaching it, whether or
+not a descriptor waits, and waits on a cancelling entry until the top answers,
+which takes a few cycles. The head moves over entries that were already
+released, one a cycle. After a flush of a full ring this delays the next head
+by up to 256 cycles.
 
 Head-age timer, cancel and quarantine
 -------------------------------------
@@ -713,10 +718,13 @@ head-of-line blocking in the crossbar, since only the head of each slice's
 skid competes. A saturated model of eight heads that each pick one of sixteen
 engines uniformly at random, with one round-robin grant per engine per cycle,
 settles at 0.79 descriptors a cycle per port (711 M/s), which is 18% above the
-requirement. Traffic concentrated on fewer engines lowers it. Spread over only
-eight engines the same model gives 0.62, below the requirement. The workload
-run measures the real figure, and a queue split by engine group is the remedy
-if it falls short.
+requirement. Traffic concentrated on fewer engines lowers it, and spread over
+only eight engines the same model gives 0.62. Simulation of the design agrees.
+With engines chosen uniformly over the sixteen a port takes 0.79 descriptors
+a cycle (704 to 715 M/s), so 600 M/s a port is met for such traffic. With
+every flow on eight engines a port gets 0.61 a cycle (550 M/s), below the
+requirement, and a queue split by engine group would be the remedy if such
+traffic must be served at full rate.
 
 For an engine to take one word a cycle, its ``LIMIT`` must cover the credit
 round trip. A word chosen by the arbiter in cycle g, which counts it, is on
@@ -739,6 +747,14 @@ to see the core reset, and each slice registers it once more at its boundary.
 The top's core registers therefore take their reset values at the third
 ``clk`` edge after ``rst_n`` falls and the slices at the fifth, and both leave
 reset after the same number of edges once ``rst_n`` rises.
+
+The reorder gens have a reset of their own, the cold reset (see Reorder
+buffer). The top synchronizes ``presetn`` on ``clk`` as well
+(``u_cold_reset``) and drives the slices' ``cold_rst_n`` from a register
+beside ``slice_rst_n_q`` (``slice_cold_rst_n_q``), which is low only while
+the core reset and the APB reset as seen on ``clk`` are both low. Each slice
+registers ``cold_rst_n`` at its boundary like ``rst_n``, and the gens are all
+it resets.
 
 ``rst_n`` must stay low for at least 36 ``clk`` cycles, which is four
 ``pclk`` periods, so that the APB side sees the core reset and ends the access
@@ -769,9 +785,9 @@ register is left with a reset that its gate could block. A gated register
 therefore always sees its reset. Groups of fewer than eight flops keep an
 enable mux instead of a gate.
 
-``test_mode`` is held high for the whole scan test. It bypasses the two reset
-synchronizers and the slice's boundary register, so that at a capture edge
-every reset comes from a pin or from a scan flop.
+``test_mode`` is held high for the whole scan test. It bypasses the three reset
+synchronizers and the slice's two boundary registers, so that at a capture
+edge every reset comes from a pin or from a scan flop.
 
 .. list-table:: Resets in functional and test mode
    :header-rows: 1
@@ -793,22 +809,27 @@ every reset comes from a pin or from a scan flop.
      - The slice's ``rst_n``, driven by ``slice_rst_n_q``
      - ``slice_rst_n_q`` registered once more in the slice
      - ``slice_rst_n_q`` directly
+   * - Reorder gens of every slice
+     - The slice's ``cold_rst_n``, driven by ``slice_cold_rst_n_q``
+     - ``slice_cold_rst_n_q`` registered once more in the slice
+     - ``slice_cold_rst_n_q`` directly
 
 The resets are synchronous, so they act only at capture edges. During shift
 ``scan_en`` makes every scan flop take its scan input and opens every clock
 gate, so the reset values play no part. At a capture edge the top's registers
 see the ``rst_n`` and ``presetn`` pins, and every slice register sees
-``slice_rst_n_q``. That register is itself a scan flop on one of the top's
-``clk`` chains, because the flow replaces every flop by a scan flop and the
-stitching stops with an error if one is left off a chain (in run T12 it is
-flop 1,039 of 2,297 on chain 33). At the first capture edge the slice reset is
+``slice_rst_n_q`` (the gens see ``slice_cold_rst_n_q``, which is handled
+alike). ``slice_rst_n_q`` is itself a scan flop on one of the top's ``clk``
+chains, because the flow replaces every flop by a scan flop and the stitching
+stops with an error if one is left off a chain (in run T12 it is flop 1,039
+of 2,297 on chain 33). At the first capture edge the slice reset is
 therefore the value that the scan load put into ``slice_rst_n_q``, and
 automatic test pattern generation sets it from the scan inputs. Each capture
 edge loads ``slice_rst_n_q`` from the ``rst_n`` pin, so a second capture edge
 sees the pin one cycle late, as in functional use. The slice's boundary
-register stays on its chain, but its value is not used in test mode. The APB
-side's synchronizer of the core reset is not bypassed, and its two flops are
-on the ``pclk`` chain like every other ``pclk`` flop.
+registers stay on their chains, but their values are not used in test mode.
+The APB side's synchronizer of the core reset is not bypassed, and its two
+flops are on the ``pclk`` chain like every other ``pclk`` flop.
 
 The slice has 6,040 flops after synthesis (run S2), all of them replaced by
 scan flops before placement. Four chains of 1,510 flops take 15 us per load at
@@ -873,7 +894,7 @@ The width is set by the macro row (below) at 121.3 um, so the core is
 123.4 x 101.8 um. After placement the utilization is 52.1% (run S4).
 
 Every signal pin of the slice, its clock pin included, sits on one long edge,
-and that edge faces the spine. The slice has 396 signal pins:
+and that edge faces the spine. The slice has 397 signal pins:
 
 .. list-table:: Slice pins by interface
    :header-rows: 1
@@ -894,7 +915,7 @@ and that edge faces the spine. The slice has 396 signal pins:
    * - Status
      - 41
    * - Clock, reset, test and slice number
-     - 15
+     - 16
 
 The pins are placed on M5, four tracks (0.192 um) apart, in seven groups in
 the order of the data flow from west to east: ingress, dispatch, promotion,
