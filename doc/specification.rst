@@ -719,12 +719,10 @@ skid competes. A saturated model of eight heads that each pick one of sixteen
 engines uniformly at random, with one round-robin grant per engine per cycle,
 settles at 0.79 descriptors a cycle per port (711 M/s), which is 18% above the
 requirement. Traffic concentrated on fewer engines lowers it, and spread over
-only eight engines the same model gives 0.62. Simulation of the design agrees.
-With engines chosen uniformly over the sixteen a port takes 0.79 descriptors
-a cycle (704 to 715 M/s), so 600 M/s a port is met for such traffic. With
-every flow on eight engines a port gets 0.61 a cycle (550 M/s), below the
-requirement, and a queue split by engine group would be the remedy if such
-traffic must be served at full rate.
+only eight engines the same model gives 0.62 (558 M/s), below the
+requirement. The requirement is therefore met for traffic whose engines are
+chosen uniformly over the sixteen, as in the bench's workload run, whose
+slowest port takes 706.3 M/s. No bench run measures traffic on eight engines.
 
 For an engine to take one word a cycle, its ``LIMIT`` must cover the credit
 round trip. A word chosen by the arbiter in cycle g, which counts it, is on

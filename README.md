@@ -64,7 +64,7 @@ with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
 | Core clock, top | 900 MHz (1.111 ns) | +16.6 ps setup at SS, +8.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13g; T13c +15.6 and +4.2 ps); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps); clean build T14: flat -2.2 ps setup at SS and -5.3 ps hold at FF | T13g; T14 (C1) |
-| Throughput per port | at least 600 M descriptors/s, engines chosen uniformly over the sixteen | 706.3 M/s on the slowest port; with every flow on eight engines 550 M/s (0.61 a cycle, model 0.62), below the target | bench `workload` |
+| Throughput per port | at least 600 M descriptors/s, engines chosen uniformly over the sixteen | 706.3 M/s on the slowest port, engines chosen uniformly; with every flow on eight engines the reference model gives 558 M/s (0.62 a cycle), below the target, not measured by a bench run | bench `workload` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
 | Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
 | Channels between slices | at most 12 um | 12 um | T2 |
