@@ -105,11 +105,18 @@ clock balance and final stages, and the flat checks again:
    FLAT_TIMING FAIL mode=func  corner=fast setup=156.9 hold=-5.3 tns=0.0
    CLOCK_INSERTION FAIL corner=slow clock=clk max=597.9 min=500.9 skew=97.0
 
-The input setup miss is gone, but the output hold misses stay, because the
-output registers are already RVT and a flavour swap has no slower cell to
-give. They need delay cells in the hold stage, before the route, with the
-same margin. The swap stage's margin is now in the flow (``PORT_FLAT_MARGIN``
-in ``flow/top.mk``), so a new build of the top takes it.
+The input setup miss is gone and the output hold misses stay. We first put
+that down to the output registers' RVT flavour, but the stage had the
+margin's sign wrong on the outputs: it set a minimum output delay of
++15 ps, which makes output hold 15 ps looser than at sign-off, not tighter.
+It therefore read the flat miss on ``eng_disp_data[638]`` (-5.3 ps at FF) at
+about +23 ps, above its hold round's 10 ps target, and never took those
+paths, while its setup round, which keeps 15 ps of hold slack in the same
+view, could make output paths faster down to about -13 ps of flat hold. From
+commit ``d381dde`` the stage sets a minimum output delay of -15 ps, reads such
+a path at about -7 ps, and its hold rounds give the path's cells a slower
+flavour where one exists. The corrected stage was not run on T14, whose
+database did not outlive C1.
 The clock insertion at SS misses too, by 2.9 ps, while its skew passes:
 
 .. code-block:: text
