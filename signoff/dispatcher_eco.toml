@@ -11,11 +11,16 @@ synth = "build/eco/dispatcher/1_synth.v"
 odb = "build/eco/dispatcher/6_final.odb"
 gds = "build/eco/dispatcher/6_final.gds"
 
-# The read bit is placed into the base's routed top
+# The read bit is placed into the base's routed top. M8 and M9 hold only the top's supply straps.
 [frozen]
 start = "$base/6_final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "the late change adds the read bit's gates and buffers only"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+reason = "the late change adds the read bit's gates and buffers only, so every base cell and slice instance keeps its place and the M8 and M9 grid stays as built"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # The late change's own run, a bench of its own because the base keeps the twelve runs that a bench may
 # have. It drives one counter through 262,161 maximum-length descriptors (about 270,000 cycles).
