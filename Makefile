@@ -130,7 +130,7 @@ SIGNOFF_PHASE_PLACE = \
 	"slice-signoff=$(SIGNOFF) run signoff/dispatcher_slice.toml -j 2 $(SIGNOFF_RUN_FLAGS)"
 SIGNOFF_PHASE_ROUTE = \
 	"top-route=$(MAKE) final-top SLICE_VIEW_STAGE=final THREADS=8" \
-	"slice-checks=$(MAKE) -k scan-shift-slice eco-scan-shift-slice sketch-loop eco-count eco-count-bad eco-bench THREADS=4" \
+	"slice-checks=$(MAKE) -k scan-shift-slice eco-scan-shift-slice sketch-loop eco-count eco-count-bad eco-grid eco-grid-bad eco-bench THREADS=4" \
 	"eco-top-synth=$(MAKE) eco-synth-top THREADS=2"
 SIGNOFF_PHASE_TOP = \
 	"top-signoff=$(SIGNOFF) run signoff/dispatcher.toml -j 8 $(SIGNOFF_RUN_FLAGS)" \

@@ -211,7 +211,7 @@ sketch-loop-bad: $(SLICE_BUILD)/6_final.odb
 # Own checks of the late-change revision
 # Flat timing and clock insertion read the revision's final files, and the scan shift simulation its
 # netlists, whose patched chain is one flop longer.
-.PHONY: eco-checks eco-flat eco-scan-shift eco-reset-x eco-count eco-count-bad
+.PHONY: eco-checks eco-flat eco-scan-shift eco-reset-x eco-count eco-count-bad eco-grid eco-grid-bad
 ECO_CHECKS := $(CHECKS_BUILD)/eco
 ECO_FLAT = $(MAKE) --no-print-directory FLAT_ROOT=$(BUILD_ECO) FLAT_BUILD=$(ECO_CHECKS)/flat
 
@@ -249,9 +249,23 @@ eco-count: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
 eco-count-bad: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
 	! $(OPENROAD) -python -no_splash -exit scripts/eco_count.py $^ 10
 
+# Supply wiring of the slice against the base's, and a copy with one strap removed that must fail
+# The [frozen] layers would also hold the signal wires that the patch routes again on M1 to M6, so the
+# grid is compared by its special wires, vias and pins alone. The bad copy must fail with status 1,
+# because a status of 2 means that the check could not run.
+eco-grid: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
+	$(OPENROAD) -python -no_splash -exit scripts/supply_grid.py $^
+
+eco-grid-bad: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.odb
+	mkdir -p $(ECO_CHECKS)
+	$(OPENROAD) -python -no_splash -exit scripts/supply_grid_damage.py $(ECO_SLICE_BUILD)/6_final.odb \
+		$(ECO_CHECKS)/supply_grid_damaged.odb
+	$(OPENROAD) -python -no_splash -exit scripts/supply_grid.py $(SLICE_BUILD)/6_final.odb \
+		$(ECO_CHECKS)/supply_grid_damaged.odb; test $$? -eq 1
+
 eco-checks:
 	status=0; \
-	for check in eco-bench eco-reset-x eco-scan-shift eco-flat sketch-loop eco-count eco-count-bad; do \
+	for check in eco-bench eco-reset-x eco-scan-shift eco-flat sketch-loop eco-count eco-count-bad eco-grid eco-grid-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -108,7 +108,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the late-change revision on top of them, `signoff run --record` for the four configurations, and the project's own checks of both revisions, in six phases whose steps run side by side (logs, status and wall time in `build/signoff_run/`); a stopped run goes on where it stopped |
 | `make views`, `make views-eco` | hand-off views of the base in `build/handoff/base` and of the late-change revision in `build/handoff/eco` (GDS, LEF, Liberty, netlists, SPEF per corner, SDC per mode, timing and IR reports) |
 | `make eco-slice`, `make eco-top` | the late-change revision: the patches in `eco/` on a copy of the sources, then the patch stage on the base's routed slice and top |
-| `make eco-checks` | the revision's own checks: its saturation run on both RTLs, four-state reset, scan shift, flat timing and insertion, sketch loop margin, cells added or moved |
+| `make eco-checks` | the revision's own checks: its saturation run on both RTLs, four-state reset, scan shift, flat timing and insertion, sketch loop margin, cells added or moved, the slice's supply grid against the base's |
 | `make reset-x`, `make scan-shift-slice`, `make scan-shift-top` | four-state reset check, scan shift simulation of every chain |
 | `make flat-timing`, `make clock-insertion` | flat timing across both levels at SS and FF, insertion and skew at SS, TT and FF |
 | `make rules-final` | floorplan, scan and SLVT rules of both routed levels |
@@ -116,7 +116,8 @@ Other targets:
 
 Each own check has a target that feeds it a damaged input and expects the
 failure (`reset-x-bad`, `scan-shift-bad`, `flat-timing-bad`,
-`clock-insertion-bad`, and the damaged copy inside `rules`), and
+`clock-insertion-bad`, `eco-grid-bad` for the supply grid check `eco-grid`,
+and the damaged copy inside `rules`), and
 `queue-assert-bad` runs the bench on a copy whose dispatch cancels are cut,
 where the dispatch queue's assertion must fire.
 
