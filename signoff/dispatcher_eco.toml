@@ -15,8 +15,8 @@ gds = "build/eco/dispatcher/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "V8", "M9"]
-reason = "the late change adds the read bit's gates and buffers only, so every base cell and slice instance keeps its place and the M8 and M9 grid stays as built"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the late change adds the read bit's gates and buffers only, so every base cell and slice instance keeps its place and the M8 and M9 grid and its vias down to M7 stay as built"
 
 [[goal]]
 figure = "cells_moved"
