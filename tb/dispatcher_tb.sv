@@ -168,6 +168,7 @@ module dispatcher_tb;
 
   tb_scoreboard u_sb (
     .clk(clk),
+    .presetn(presetn),
     .pb_in_valid(pb_in_valid),
     .pb_in_desc(pb_in_desc),
     .pb_in_ready(pb_in_ready),
@@ -1697,7 +1698,7 @@ module dispatcher_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // reset_core: rst_n alone in mid-traffic
+  // reset_core: rst_n alone in mid-traffic, and with returns held over it
 
   task automatic program_registers();
     write_reg(REG_THRESHOLD, 32'h7FFF_0000);
@@ -1774,6 +1775,151 @@ module dispatcher_tb;
       wait_drained(2000);
       check_all_registers(1);
     end
+    returns_over_reset();
+  endtask
+
+  // Returns held over a core reset, against the reuse of their indices
+
+  task automatic wait_held(int port, int engines [4], int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      int holding;
+      holding = 0;
+      for (int k = 0; k < 4; k++) if (u_engines.held_count(engines[k]) > 0) holding++;
+      if (holding == 4) return;
+      @(posedge clk);
+      waited++;
+    end
+    tb_error($sformatf("reset_core: port %0d words did not reach their engines in %0d cycles", port, limit));
+  endtask
+
+  task automatic expect_indices(int port, logic [19:0] handles [4], logic gen, output int records [4]);
+    for (int k = 0; k < 4; k++) begin
+      records[k] = u_sb.record_of(port, handles[k]);
+      if (records[k] < 0 || !u_sb.rec_seen[records[k]]) begin
+        tb_error($sformatf("reset_core: port %0d descriptor %0d never reached its engine", port, k));
+      end else if (u_sb.rec_index[records[k]] != k || u_sb.rec_gen[records[k]] != gen) begin
+        tb_error($sformatf("reset_core: port %0d descriptor %0d got index %0d gen %0d, expected index %0d gen %0d",
+                           port, k, u_sb.rec_index[records[k]], u_sb.rec_gen[records[k]], k, gen));
+      end
+    end
+  endtask
+
+  // Port p sends four descriptors, indices 0 to 3 with gen 1, whose returns the engines
+  // hold over a pulse of rst_n alone. Four new descriptors then take the same indices
+  // with gen 0. The old returns come back with verdict 7 while the new words are still
+  // out, so each must be dropped, and the new descriptors leave with their own verdicts.
+  task automatic return_over_reset(int port);
+    int engines [4];
+    int records [4];
+    int record;
+    logic [19:0] handles [4];
+    logic [31:0] old_returns [4];
+    logic [31:0] new_returns [4];
+    logic [31:0] value;
+
+    for (int k = 0; k < 4; k++) engines[k] = (4 * port + k) % ENGINES;
+    for (int e = 0; e < engine_count; e++) u_engines.hold(e, 1);
+
+    // old words
+    for (int k = 0; k < 4; k++) handles[k] = offer(port, flow_hash_for(port, 60 + k, 4'(engines[k])), 64 + k, k);
+    enable_ports(8'h01 << port, 100);
+    wait_held(port, engines, 300);
+    expect_indices(port, handles, 1'b1, records);
+    for (int k = 0; k < 4; k++) old_returns[k] = u_engines.held_front(engines[k]);
+
+    // The engines drop what they hold at a core reset, so the old returns are kept here.
+    core_reset_pulse();
+    wait_cycles(10);
+
+    // new words on the same indices
+    for (int k = 0; k < 4; k++) handles[k] = offer(port, flow_hash_for(port, 70 + k, 4'(engines[k])), 96 + k, k);
+    enable_ports(8'h01 << port, 100);
+    wait_held(port, engines, 300);
+    expect_indices(port, handles, 1'b0, records);
+    for (int k = 0; k < 4; k++) new_returns[k] = u_engines.held_front(engines[k]);
+
+    // the first old return
+    u_engines.inject(engines[0], {old_returns[0][31:4], 4'd7}, 1);
+    wait_cycles(40);
+    if (records[0] >= 0 && u_sb.rec_egressed[records[0]]) begin
+      tb_error($sformatf("reset_core: port %0d released the new descriptor at index 0 with verdict %0d on the old return",
+                         port, u_sb.rec_verdict[records[0]]));
+    end
+    read_reg(slice_reg(port, SLICE_COUNT0), 1, value);
+    if (value[15:0] != 1) begin
+      tb_error($sformatf("reset_core: slice %0d RETURN_DROPS reads %0d after the old return, expected 1", port,
+                         value[15:0]));
+    end
+    read_reg(slice_reg(port, SLICE_BADTAG), 1, value);
+    if (!value[31] || value[27:0] != old_returns[0][31:4]) begin
+      tb_error($sformatf("reset_core: slice %0d BADTAG reads 0x%h, old tag 0x%h", port, value, old_returns[0][31:4]));
+    end
+
+    // the other three
+    for (int k = 1; k < 4; k++) u_engines.inject(engines[k], {old_returns[k][31:4], 4'd7}, k);
+    wait_cycles(40);
+    read_reg(slice_reg(port, SLICE_COUNT0), 1, value);
+    if (value[15:0] != 4) begin
+      tb_error($sformatf("reset_core: slice %0d RETURN_DROPS reads %0d after four old returns, expected 4", port,
+                         value[15:0]));
+    end
+    check_reg(slice_reg(port, SLICE_BADTAG), 1);
+
+    // new returns, then the new descriptors in order with their own verdicts
+    for (int e = 0; e < engine_count; e++) u_engines.hold(e, 0);
+    for (int k = 0; k < 4; k++) u_engines.release_held(engines[k], 1 + k);
+    for (int k = 0; k < 4; k++) wait_record_egressed(port, handles[k], 200, record);
+    for (int k = 0; k < 4; k++) begin
+      if (records[k] < 0 || !u_sb.rec_egressed[records[k]]) continue;
+      if (u_sb.rec_verdict[records[k]] != new_returns[k][3:0]) begin
+        tb_error($sformatf("reset_core: port %0d new descriptor at index %0d left with verdict %0d, its engine returned %0d",
+                           port, k, u_sb.rec_verdict[records[k]], new_returns[k][3:0]));
+      end
+      if (k > 0 && records[k - 1] >= 0 && u_sb.rec_egress[records[k]] <= u_sb.rec_egress[records[k - 1]]) begin
+        tb_error($sformatf("reset_core: port %0d new descriptor %0d left before descriptor %0d", port, k, k - 1));
+      end
+    end
+    read_reg(slice_reg(port, SLICE_COUNT0), 1, value);
+    if (value[15:0] != 4) begin
+      tb_error($sformatf("reset_core: slice %0d RETURN_DROPS reads %0d at the end, expected 4", port, value[15:0]));
+    end
+    $display("reset_core: port %0d, old returns against indices 0 to 3 after the reset, new verdicts %0d %0d %0d %0d",
+             port, new_returns[0][3:0], new_returns[1][3:0], new_returns[2][3:0], new_returns[3][3:0]);
+  endtask
+
+  // Both resets first, so that every port starts from index 0 with gen 1. After every
+  // port in turn, index 0 of each is used once more after a core reset (gen 1) and after
+  // both resets together, which clear the gens (gen 1 again).
+  task automatic returns_over_reset();
+    logic [19:0] handles [PORTS];
+
+    both_resets(0);
+    wait_cycles(8);
+    set_engines_normal();
+    u_engines.set_verdict_max(6);
+    u_sink.set_all(READY_HIGH, 100);
+    for (int p = 0; p < port_count; p++) return_over_reset(p);
+    check_status(1);
+
+    for (int cold = 0; cold < 2; cold++) begin
+      if (cold) both_resets(0);
+      else core_reset_pulse();
+      wait_cycles(10);
+      for (int p = 0; p < port_count; p++) handles[p] = offer(p, flow_hash_for(p, 80 + cold, 4'(p)), 64, 0);
+      enable_ports(8'hFF, 100);
+      wait_drained(1000);
+      for (int p = 0; p < port_count; p++) begin
+        int record;
+        record = u_sb.record_of(p, handles[p]);
+        if (record >= 0 && (u_sb.rec_index[record] != 0 || u_sb.rec_gen[record] != 1)) begin
+          tb_error($sformatf("reset_core: after %s port %0d got index %0d gen %0d, expected index 0 gen 1",
+                             cold ? "both resets" : "a core reset", p, u_sb.rec_index[record], u_sb.rec_gen[record]));
+        end
+      end
+    end
+    check_status(1);
   endtask
 
   // ---------------------------------------------------------------------------

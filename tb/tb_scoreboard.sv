@@ -3,6 +3,7 @@ module tb_scoreboard
   import dispatcher_tb_pkg::*;
 (
   input logic          clk,
+  input logic          presetn,
   input logic [7:0]    pb_in_valid,
   input logic [511:0]  pb_in_desc,
   input logic [7:0]    pb_in_ready,
@@ -48,6 +49,7 @@ module tb_scoreboard
   bit in_reset = 0;
   int reset_fall = 0;
   int reset_rise = 0;
+  int cold_edges = 0;
 
   // descriptor records
   int record_count = 0;
@@ -88,6 +90,7 @@ module tb_scoreboard
 
   // reorder entries as seen from outside
   bit entry_gen [PORTS][256];
+  bit gen_unsure [PORTS][256];
   bit entry_out [PORTS][256];
   bit entry_alloc [PORTS][256];
   bit entry_was_quarantined [PORTS][256];
@@ -193,6 +196,7 @@ module tb_scoreboard
   function automatic void clear_model();
     generation++;
     record_count = 0;
+    reset_gens();
     for (int p = 0; p < port_count; p++) begin
       pending[p].delete();
       undispatched[p].delete();
@@ -227,7 +231,6 @@ module tb_scoreboard
       refusal_possible[p] = 0;
       for (int b = 0; b < 5; b++) clear_mark[p][b] = 0;
       for (int i = 0; i < 256; i++) begin
-        entry_gen[p][i] = 0;
         entry_out[p][i] = 0;
         entry_alloc[p][i] = 0;
         entry_was_quarantined[p][i] = 0;
@@ -273,10 +276,30 @@ module tb_scoreboard
     cfg_reset_all(int'(tb_cycle));
   endfunction
 
+  // A core reset alone keeps the reorder gens. A cold reset, presetn low for at least
+  // three clk edges of the core reset, clears them, and a shorter overlap may or may not.
+  // Descriptors that had not reached an engine may have taken their entries, and so
+  // toggled those gens, before the reset acted.
+  function automatic void reset_gens();
+    for (int p = 0; p < port_count; p++) begin
+      int span;
+      span = undispatched[p].size() + quarantined[p];
+      for (int i = 0; i < 256; i++) begin
+        if (cold_edges >= 3) begin
+          entry_gen[p][i] = 0;
+          gen_unsure[p][i] = 0;
+        end else if (cold_edges > 0 || (i - tail[p] + 256) % 256 < span) begin
+          gen_unsure[p][i] = 1;
+        end
+      end
+    end
+  endfunction
+
   function automatic void core_reset_fall(int cycle);
     active = 0;
     in_reset = 1;
     reset_fall = cycle;
+    cold_edges = 0;
   endfunction
 
   function automatic void core_reset_rise(int cycle);
@@ -696,7 +719,7 @@ module tb_scoreboard
 
     entry_gen[port][chosen] = !entry_gen[port][chosen];
     if (observed >= 0 && entry_gen[port][chosen] != observed_gen) begin
-      if (unsure) begin
+      if (unsure || gen_unsure[port][chosen]) begin
         entry_gen[port][chosen] = observed_gen;
       end else begin
         tb_error($sformatf("slice %0d: index %0d sent with generation %0d, expected %0d", port, chosen,
@@ -704,6 +727,7 @@ module tb_scoreboard
         entry_gen[port][chosen] = observed_gen;
       end
     end
+    if (observed >= 0) gen_unsure[port][chosen] = 0;
     if (entry_out[port][chosen] && !entry_alloc[port][chosen]) release_quarantine(port, chosen, cycle);
     entry_alloc[port][chosen] = 1;
     entry_out[port][chosen] = 0;
@@ -1213,6 +1237,8 @@ module tb_scoreboard
   always @(posedge clk) begin
     int cycle;
     cycle = tb_cycle;
+
+    if (in_reset && !presetn) cold_edges++;
 
     // nothing moves while the core is held in reset
     if (in_reset && cycle >= reset_fall + 5) begin
