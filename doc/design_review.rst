@@ -9,7 +9,9 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards), recomputed its budgets and reported only faults that
 they could show with a failing case. Findings R1 to R11 came from that
 review. Cases C1 to C3 were found afterwards by reading the fixed plan the
-same way, and their fixes changed the architecture. Every fix is part of the
+same way, and their fixes changed the architecture. Case C4 was found in the
+design after the RTL freeze, and its fix was reviewed again the same way,
+which gave findings R12 to R16. Every fix is part of the
 design as described in *Elephant-flow dispatcher: design specification*.
 
 Run names are those of the top-level testbench. The physical checks are the
@@ -159,3 +161,52 @@ flat insertion and skew script and the table of runs.
        slice promote every 8 cycles, so each promotion sees the charges of
        the earlier ones.
      - ``elephants``
+   * - C4
+     - Port p sends four descriptors (indices 0 to 3, gen 1), its engines
+       hold them, and ``rst_n`` goes low for 36 cycles. The reset clears
+       every gen, so the next four descriptors again take indices 0 to 3
+       with gen 1. The held return for index 0 (verdict 7) matches the new
+       descriptor, which leaves with verdict 7, and ``RETURN_DROPS`` stays 0.
+     - high
+     - A core reset alone keeps the gens, and only a cold reset (both resets
+       low together, as at power-up) clears them. The first use of an index
+       after a core reset then carries the other gen.
+     - ``reset_core`` (held returns over a core reset on every port)
+   * - R12
+     - The two resets meet within a cycle or two. The synchronizers may or
+       may not see them low together, so the gens may or may not be cleared,
+       and a held return may match.
+     - medium
+     - Documents: the gens are kept when ``presetn`` stays high from one
+       cycle before to one cycle after the core reset, cleared when both are
+       low together for three cycles, and either in between.
+     - none (no run drives a one- or two-cycle overlap)
+   * - R13
+     - ``presetn`` is released before ``rst_n`` falls, each at its minimum
+       length. No cold reset happens, the gens keep their power-up values
+       and the first descriptor's gen is unknown.
+     - medium
+     - Documents: a cold reset is the required power-up reset, with its own
+       minimum length, and is needed again after a scan test.
+     - four-state reset check (starts with a cold reset)
+   * - R14
+     - A duplicate return held over a core reset, for a use of its index
+       before the last one, matches the first use after the reset.
+     - low
+     - Documents: the limit counts allocations on both sides of the reset.
+     - none
+   * - R15
+     - A held return accepted at ``eng_ret`` before the second use of its
+       index is checked after that use's grant, behind other returns at the
+       slice's arbiter, and matches.
+     - low
+     - Documents: the limit applies when the slice checks the return.
+     - none
+   * - R16
+     - A descriptor accepted in the last cycles before the reset takes effect
+       may toggle its entry's gen and then be lost, so the gen of the first
+       use after the reset cannot be read from the ports.
+     - low
+     - Documents: after a core reset alone that gen is free, apart from
+       differing from any word of the index still at an engine.
+     - ``reset_core`` (the scoreboard accepts either gen for such entries)

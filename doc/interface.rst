@@ -858,16 +858,28 @@ likewise. With ``test_mode`` high the synchronizers are bypassed.
      - Four ``pclk`` periods (40 ns)
      - One period for the phase of the first edge, two for the synchronizer
        and one in which the reset acts on every ``pclk`` flop.
+   * - Cold reset, both pins
+     - Three ``clk`` cycles together, each pin also at its own minimum
+     - Two for the synchronizers and one in which the reset acts on the gens.
+       It is the power-up reset, and it is needed again after a scan test,
+       which leaves pattern values in the gens.
 
 A core reset alone loses every descriptor in the slices and the top: the
 contents of the intake, the pipeline, the reorder buffers, the skids and the
-credit counts. The packet buffer and the engines must therefore be reset with
-it. Every core register returns to its reset value except the gen of each
-reorder entry, which a core reset alone keeps, so the first use of an index
-after the reset carries the other gen than its last use before it. A return
-for a word sent before the reset is then dropped and counted, provided it
-arrives before its index has been used twice after the reset, the limit for
-every late or duplicate return. A credit for a word sent before the reset is
+credit counts. The packet buffer is therefore reset with it, and so are the
+engines, except that an engine which keeps a word over the reset may still
+return it. Every core register returns to its reset value except the gen of
+each reorder entry, which a core reset alone keeps. The first use of an index
+after the reset therefore carries the other gen than any word of that index
+still at an engine, and the gen it carries is otherwise free, because a
+descriptor accepted in the last cycles before the reset takes effect may or
+may not have toggled it. A returned word matches a later descriptor only
+once its index has been allocated twice after the word's own allocation,
+counting both sides of the reset, so a return held over the reset for its
+index's last use is dropped and counted until the second use after the reset
+is granted. The return is judged when the slice checks it, a cycle or more
+after ``eng_ret`` accepts it, and one cycle later for every return ahead of it
+at the slice's return arbiter. A credit for a word sent before the reset is
 dropped and counted while its engine's count is zero, and is taken for a
 newer word after that, so the engines must not credit words from before the
 reset.
@@ -894,7 +906,11 @@ Both resets low together for at least three ``clk`` cycles, as at power-up,
 make a cold reset. It behaves as a core reset followed by an idle APB side,
 and it also clears the gens, so the first use of every index after it carries
 gen 1. A return from before a cold reset can then match a new descriptor, so
-the engines must be reset with both.
+the engines must be reset with both. The gens are kept when ``presetn`` stays
+high from one ``clk`` cycle before ``rst_n`` falls to one cycle after it
+rises. Resets that overlap by less than three cycles may or may not clear
+them. Until the first cold reset after power-up the gens are unknown, and so
+is the gen that each index carries.
 
 .. list-table:: Ports during and after a core reset
    :header-rows: 1
@@ -939,8 +955,8 @@ full cycle of the clock concerned after the reset pin rises.
    * - ``rst_n``
      - Descriptor offered in cycle 1
      - Waits for ``pb_in_ready`` and is then handled normally. It gets
-       reorder index 0, with gen 1 after power-up or a cold reset, and after a
-       core reset alone with the other gen than the index's last use.
+       reorder index 0, with gen 1 after a cold reset, and after a core
+       reset alone with the gen given above.
    * - ``rst_n``
      - APB access with its setup phase in ``pclk`` cycle 1
      - Overlaps the core reset as the APB side sees it. Ends with

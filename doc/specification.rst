@@ -870,11 +870,17 @@ or a failing test. At freeze the slice synthesizes to 31,715 cells and the top
 to 45,688 cells of its own, and the outlines below are derived from those
 measured cells at 52% utilization, with 12 um channels and the 1.6:1 die.
 
-One change followed the freeze, at commit ``e83a84f``: every engine return is
-registered at its port ahead of a four-entry FIFO (see Return crossbar),
+Three changes followed the freeze. At commit ``e83a84f`` every engine return
+is registered at its port ahead of a four-entry FIFO (see Return crossbar),
 because run T3's placement report put the worst path from ``eng_ret_valid``
 into the FIFO's load logic. It touches the top alone, adds 2,506 cells there
-(48,194 of its own) and leaves the slice and both outlines as they were.
+(48,194 of its own) and leaves the slice and both outlines as they were. At
+``6202638`` the dispatch queue got an assertion, which synthesis drops. At
+``83045ec`` the reorder gens keep their value over a core reset alone and
+only a cold reset clears them (see Reorder buffer and Resets), for case C4 of
+the design review. That adds a slice input, ``cold_rst_n``, and a
+synchronizer and a register at the top, and the slice then synthesizes to
+31,435 cells. Both outlines stay as they were.
 
 Slice outline
 -------------
