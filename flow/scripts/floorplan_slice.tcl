@@ -57,7 +57,9 @@ set macro_height [snap [ord::dbu_to_microns [$macro_master getHeight]] $row_heig
 
 # Outline
 # The width is the macro row, with the backs of neighbouring pairs touching. The height then gives 52%
-# utilisation of cells and macros.
+# utilisation of cells and macros, less up to seven rows, so that the macro row sits at the core's north
+# edge with the macros' M4 pins (0.060 um + n x 0.144 um above their lower edge) on the M4 tracks
+# (0.012 um + n x 0.048 um).
 set utilisation 0.52
 set core_width 0.0
 foreach pair $pairs {
@@ -65,6 +67,11 @@ foreach pair $pairs {
 }
 set core_height [snap [expr {($cell_area + $macro_area) / $utilisation / $core_width}] $row_height]
 set margin [expr {4 * $row_height}]
+set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set m4_pitch [expr {round(0.048 * $dbu_per_micron)}]
+while {round(($margin + $core_height - $macro_height + 0.060 - 0.012) * $dbu_per_micron) % $m4_pitch != 0} {
+  set core_height [expr {$core_height - $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, (%.0f + %.0f) / %.2f = %.0f um2 of core" \
@@ -94,13 +101,7 @@ proc find_macro {macros pattern} {
   return [lindex $found 0]
 }
 
-# The row sits on a row boundary and low enough that the macros' M4 pins, 0.060 um + n x 0.144 um above
-# their lower edge, fall on the M4 tracks (0.012 um + n x 0.048 um).
-set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_y [expr {$margin + $core_height - $macro_height}]
-while {round(($macro_y + 0.060 - 0.012) * $dbu_per_micron) % round(0.048 * $dbu_per_micron) != 0} {
-  set macro_y [expr {$macro_y - $row_height}]
-}
 set pair_x $margin
 set channels {}
 foreach pair $pairs {
