@@ -906,7 +906,7 @@ module dispatcher_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // backpressure: reorder buffer full behind pb_out_ready, then credit exhaustion
+  // backpressure: reorder buffer full behind pb_out_ready, credit exhaustion and a full top skid
 
   task automatic test_backpressure();
     int stalled [PORTS];
@@ -988,7 +988,63 @@ module dispatcher_tb;
     write_reg(REG_CREDIT_DROPS, 32'h0);
     read_reg(REG_CREDIT_DROPS, 1, value);
     if (value != 0) tb_error($sformatf("CREDIT_DROPS reads 0x%h after a clear with no credit moving", value));
+    check_skid_refill();
     check_config();
+  endtask
+
+  // Port p sends one word that fills engine 2p's limit of one and three that fill its top skid,
+  // and then, with disp_ready low, one word for engine 2p+1. That word must enter the slice's
+  // dispatch output register although the skid has no room, so that when the limit rises and
+  // the skid drains one word a cycle it follows the third word in the next cycle.
+  task automatic check_skid_refill();
+    int held [PORTS][$];
+    int behind [PORTS];
+    bit watching;
+
+    for (int p = 0; p < port_count; p++) begin
+      write_reg(REG_ENG_CFG + 12'(8 * p), 32'h0000_0101);
+      write_reg(REG_ENG_CFG + 12'(8 * p + 4), 32'h0000_0108);
+      u_engines.stop_consuming(2 * p, 1);
+    end
+    for (int p = 0; p < port_count; p++) begin
+      for (int i = 0; i < 4; i++) void'(offer(p, flow_hash_for(p, 4000 + i, 4'(2 * p)), 64, i));
+    end
+    wait_cycles(50);
+    for (int p = 0; p < port_count; p++) void'(offer(p, flow_hash_for(p, 4004, 4'(2 * p + 1)), 64, 4));
+    wait_cycles(50);
+
+    for (int p = 0; p < port_count; p++) behind[p] = -1;
+    watching = 1;
+    fork
+      begin
+        while (watching) begin
+          @(posedge clk);
+          for (int p = 0; p < port_count; p++) begin
+            if (eng_disp_valid[2 * p]) held[p].push_back(tb_cycle);
+            if (eng_disp_valid[2 * p + 1]) behind[p] = tb_cycle;
+          end
+        end
+      end
+      begin
+        for (int p = 0; p < port_count; p++) write_reg(REG_ENG_CFG + 12'(8 * p), 32'h0000_0108);
+        wait_cycles(30);
+        watching = 0;
+      end
+    join
+
+    for (int p = 0; p < port_count; p++) begin
+      if (held[p].size() != 3 || behind[p] < 0) begin
+        tb_error($sformatf("skid refill: port %0d sent %0d of its 3 held words and %0d of 1 behind them", p,
+                           held[p].size(), (behind[p] < 0) ? 0 : 1));
+      end else if (held[p][1] != held[p][0] + 1 || held[p][2] != held[p][0] + 2 || behind[p] != held[p][0] + 3) begin
+        tb_error($sformatf("skid refill: port %0d words reached engines in cycles %0d %0d %0d and %0d, not back to back",
+                           p, held[p][0], held[p][1], held[p][2], behind[p]));
+      end
+    end
+
+    for (int p = 0; p < port_count; p++) u_engines.stop_consuming(2 * p, 0);
+    wait_drained(2000);
+    check_status(1);
   endtask
 
   // ---------------------------------------------------------------------------
