@@ -197,7 +197,52 @@ global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/
 foreach master $open_blocks {
   $master setType BLOCK
 }
-detailed_route -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+# A patch can leave a pin of a net that it did not touch without an access point (DRT-1231 on two scan
+# enable pins of the late-change slice in build C2), and the router then stops before it routes. Those
+# nets lose their wires as well, from the pins that the stage's log names, and the route runs again.
+set stage_log $::env(BUILD_DIR)/logs/$stage.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set file [open $stage_log]
+  set text [read $file]
+  close $file
+  set unrouted 0
+  foreach master $open_blocks {
+    $master setType CORE
+  }
+  global_route -start_incremental
+  foreach master $open_blocks {
+    $master setType BLOCK
+  }
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin that DRT-1231 named"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+      puts "Patch: net [$net getName] of $pin routed again"
+    }
+  }
+  if {$unrouted == 0} {
+    error "DRT-1231 named no pin on a routed net: $message"
+  }
+  foreach master $open_blocks {
+    $master setType CORE
+  }
+  global_route -end_incremental
+  foreach master $open_blocks {
+    $master setType BLOCK
+  }
+}
 check_antennas
 report_design_area
 write_db $::env(BUILD_DIR)/$stage.odb
