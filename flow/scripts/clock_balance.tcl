@@ -93,11 +93,12 @@ foreach repeater $slice_repeaters {
 }
 
 # Register branch
-# The branch's root repeater and the three below it (spine halves and north strip) are SLVT BUFx16f.
-# Slower flavours of them delay every top register alike: on T13 the root's RVT flavour added 20.9 ps
-# and the three lower ones in RVT 29.9 ps. Every combination is timed, and the one kept gives the least
-# skew over the top's registers and the slices' registers, whose spread after the pin the slice's final
-# stage writes out (6_clock_range.txt). Where two tie, the earlier one is kept.
+# The branch's root repeater and the three below it (spine halves and north strip) are SLVT BUFx16f,
+# and the tree stage's BUFx4 delay chain ahead of the root is LVT. Other flavours of them move every top
+# register alike: on T13 the root's RVT flavour added 20.9 ps and the three lower ones in RVT 29.9 ps.
+# Every combination is timed, and the one kept gives the least skew over the top's registers and the
+# slices' registers, whose spread after the pin the slice's final stage writes out (6_clock_range.txt).
+# Where two tie, the earlier one is kept.
 set slice_latency [string trim [read [open $::env(SLICE_CLOCK_LATENCY)]]]
 lassign [string trim [read [open $::env(SLICE_CLOCK_RANGE)]]] slice_earliest slice_latest
 set pins [lmap repeater $slice_repeaters {pin_arrival $repeater}]
@@ -117,10 +118,19 @@ foreach iterm [[[$root findITerm Y] getNet] getITerms] {
     lappend branches [$iterm getInst]
   }
 }
-proc set_flavours {root_vt branch_vt} {
+set delay_chain {}
+foreach inst [$block getInsts] {
+  if {[string match clock_register_delay_* [$inst getName]]} {
+    lappend delay_chain $inst
+  }
+}
+proc set_flavours {root_vt branch_vt delay_vt} {
   $::root swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$root_vt]
   foreach inst $::branches {
     $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$branch_vt]
+  }
+  foreach inst $::delay_chain {
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$delay_vt]
   }
   read_slow
   set arrivals [lmap pin $::register_pins {get_property [get_pins $pin] arrival_max_rise}]
@@ -128,23 +138,149 @@ proc set_flavours {root_vt branch_vt} {
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set skew [expr {max($high, $::slice_high) - min($low, $::slice_low)}]
-  puts [format "Clock balance: root %s, branches %s: top registers %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
-    $root_vt $branch_vt $low $high $mean $skew]
+  puts [format "Clock balance: root %s, branches %s, delay %s: top registers %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+    $root_vt $branch_vt $delay_vt $low $high $mean $skew]
   return $skew
 }
 
 puts [format "Clock balance: slice registers %.1f to %.1f ps, mean %.1f ps" $slice_low $slice_high \
   [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $slice_latency}]]
+
+# Register taps
+# The tree stage lines the taps up on estimated wires. After the route the earliest port registers still
+# came 51 to 65 ps before the mean of the top's registers in runs T12 to T14, against 55.6 ps allowed, and
+# the same early dispatch registers cost the outputs' flat hold. Below the branches, level by level,
+# every H-tree repeater whose registers come early on that mean takes the LVT or RVT flavour that brings
+# their mean closest to it, unless that makes the latest of them later than the latest top register was.
+# This moves the taps against each other, and the branch flavours below then move them all.
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc is_tree_repeater {inst} {
+  return [expr {[string match clock_registers* [$inst getName]] && [string match BUFx16f* [[$inst getMaster] getName]]}]
+}
+
+# Register clock pins below a clock net down to the next tree repeaters, and those repeaters
+proc walk_clock {net} {
+  set registers {}
+  set repeaters {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers "[$inst getName]/CLK"
+    } elseif {[string match ICG* $master]} {
+      lassign [walk_clock [[$inst findITerm GCLK] getNet]] below_registers below_repeaters
+      lappend registers {*}$below_registers
+      lappend repeaters {*}$below_repeaters
+    } elseif {[is_tree_repeater $inst]} {
+      lappend repeaters $inst
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lassign [walk_clock [[$inst findITerm Y] getNet]] below_registers below_repeaters
+      lappend registers {*}$below_registers
+      lappend repeaters {*}$below_repeaters
+    }
+  }
+  return [list $registers $repeaters]
+}
+
+# Each repeater's registers, and the repeaters of each level below the branches
+set level_repeaters [dict create]
+set repeater_registers [dict create]
+proc collect {inst level} {
+  lassign [walk_clock [[$inst findITerm Y] getNet]] registers repeaters
+  foreach child $repeaters {
+    lappend registers {*}[collect $child [expr {$level + 1}]]
+  }
+  if {$level >= 2} {
+    dict lappend ::level_repeaters $level $inst
+    dict set ::repeater_registers [$inst getName] $registers
+  }
+  return $registers
+}
+collect $root 0
+
+set arrivals [lmap pin $register_pins {arrival $pin}]
+set tap_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set tap_latest [tcl::mathfunc::max {*}$arrivals]
+puts [format "Clock taps: top registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+  $tap_latest $tap_target]
+
+proc register_spread {inst} {
+  set arrivals [lmap pin [dict get $::repeater_registers [$inst getName]] {arrival $pin}]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+foreach level [lsort -integer [dict keys $level_repeaters]] {
+  set early {}
+  foreach inst [dict get $level_repeaters $level] {
+    if {[llength [dict get $repeater_registers [$inst getName]]] == 0} {
+      continue
+    }
+    lassign [register_spread $inst] mean latest
+    if {$mean < $tap_target - 4.0} {
+      lappend early $inst
+      set present([$inst getName]) [regsub {.*_} [[$inst getMaster] getName] ""]
+      set trial([$inst getName],$present([$inst getName])) [list $mean $latest]
+    }
+  }
+  if {[llength $early] == 0} {
+    continue
+  }
+  foreach vt {L R} {
+    foreach inst $early {
+      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    }
+    read_slow
+    foreach inst $early {
+      set trial([$inst getName],$vt) [register_spread $inst]
+    }
+  }
+  set changed 0
+  foreach inst $early {
+    set name [$inst getName]
+    set best $present($name)
+    foreach vt {SL L R} {
+      if {![info exists trial($name,$vt)]} {
+        continue
+      }
+      lassign $trial($name,$vt) mean latest
+      lassign $trial($name,$best) best_mean best_latest
+      if {$latest <= $tap_latest && abs($mean - $tap_target) < abs($best_mean - $tap_target)} {
+        set best $vt
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$best]
+    if {$best ne $present($name)} {
+      incr changed
+    }
+  }
+  read_slow
+  puts "Clock taps: level $level, [llength $early] early repeaters, $changed slower"
+  array unset trial
+  array unset present
+}
+set arrivals [lmap pin $register_pins {arrival $pin}]
+puts [format "Clock taps: top registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+  [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+
+set delay_flavours [expr {[llength $delay_chain] ? {L SL R} : {L}}]
 set best {}
 foreach flavours {{SL SL} {L SL} {L L} {R SL} {R L} {L R} {R R}} {
-  set skew [set_flavours {*}$flavours]
-  if {$best eq "" || $skew < $best_skew} {
-    set best $flavours
-    set best_skew $skew
+  foreach delay_vt $delay_flavours {
+    set skew [set_flavours {*}$flavours $delay_vt]
+    if {$best eq "" || $skew < $best_skew} {
+      set best [list {*}$flavours $delay_vt]
+      set best_skew $skew
+    }
   }
 }
 set_flavours {*}$best
-puts "Clock balance: root and branches [join $best { and }]"
+puts "Clock balance: root, branches and delay chain [join $best {, }]"
 
 # Input hold buffers
 # Every hold buffer on the buffer chain of an ingress or engine return input goes to SLVT, the one with
