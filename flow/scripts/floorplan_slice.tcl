@@ -57,9 +57,9 @@ set macro_height [snap [ord::dbu_to_microns [$macro_master getHeight]] $row_heig
 
 # Outline
 # The width is the macro row, with the backs of neighbouring pairs touching. The height then gives 52%
-# utilisation of cells and macros, less up to seven rows, so that the macro row sits at the core's north
-# edge with the macros' M4 pins (0.060 um + n x 0.144 um above their lower edge) on the M4 tracks
-# (0.012 um + n x 0.048 um).
+# utilisation of cells and macros, moved to the nearest height, at most four rows off, at which the macro
+# row sits at the core's north edge with the macros' M4 pins (0.060 um + n x 0.144 um above their lower
+# edge) on the M4 tracks (0.012 um + n x 0.048 um).
 set utilisation 0.52
 set core_width 0.0
 foreach pair $pairs {
@@ -69,8 +69,19 @@ set core_height [snap [expr {($cell_area + $macro_area) / $utilisation / $core_w
 set margin [expr {4 * $row_height}]
 set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set m4_pitch [expr {round(0.048 * $dbu_per_micron)}]
-while {round(($margin + $core_height - $macro_height + 0.060 - 0.012) * $dbu_per_micron) % $m4_pitch != 0} {
-  set core_height [expr {$core_height - $row_height}]
+proc pins_on_tracks {height} {
+  upvar margin margin macro_height macro_height dbu_per_micron dbu m4_pitch pitch
+  return [expr {round(($margin + $height - $macro_height + 0.060 - 0.012) * $dbu) % $pitch == 0}]
+}
+for {set rows 0} {$rows <= 4} {incr rows} {
+  if {[pins_on_tracks [expr {$core_height + $rows * $row_height}]]} {
+    set core_height [expr {$core_height + $rows * $row_height}]
+    break
+  }
+  if {[pins_on_tracks [expr {$core_height - $rows * $row_height}]]} {
+    set core_height [expr {$core_height - $rows * $row_height}]
+    break
+  }
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
