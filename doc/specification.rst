@@ -894,8 +894,11 @@ cells and macros over the core, the core needs::
    (4,586 + 1,685) / 0.52 = 12,060 um2
 
 The width is set by the macro row (below) at 121.3 um, so the core is
-121.3 x 99.6 um and, with a margin of four rows all round, the slice is
-123.4 x 101.8 um. After placement the utilization is 52.1% (run S4).
+121.3 x 99.4 um. The height then moves to the nearest whole row, up to four
+rows either way, at which the macro row is flush with the north edge and the
+macros' M4 pins fall on tracks, which repeats every eight rows (2.16 um). That
+gives a core of 121.3 x 99.6 um and, with a margin of four rows all round, a
+slice of 123.4 x 101.8 um. After placement the utilization is 52.1% (run S4).
 
 Every signal pin of the slice, its clock pin included, sits on one long edge,
 and that edge faces the spine. The slice has 397 signal pins:

@@ -1,0 +1,72 @@
+Clean build C2
+==============
+
+C2 is the second ``make signoff`` from a clean checkout, for the RTL of commit
+``83045ec``, whose reorder gens survive a core reset alone and are cleared by
+a cold reset (design review case C4). That change adds the slice input
+``cold_rst_n``, so every layout before it (S12, T13g, E2, E3b and C1's T14)
+is of the earlier RTL. The build ran in a fresh clone with an empty build
+folder. Three faults of the flow stopped it on the way, and each time the
+clone was moved to the commit with the fix and the build went on from the
+first stage that the fix changed.
+
+What stopped it
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - What failed
+     - Fix
+   * - S13a (from ``83045ec``)
+     - The new synthesis (31,435 cells) gave a core 99.36 um high, and the
+       floorplan lowered the macro row by seven rows to put the macros' M4
+       pins on tracks. The floorplan rules then rejected the placed slice in
+       CI: ``FAIL macros: distance from the core's north edge 2.04 um, under
+       1 um``. Stopped in the route.
+     - ``00c1e92``: the core height is trimmed instead, so that the row stays
+       at the edge.
+   * - S13 (from ``00c1e92``)
+     - Sign-off missed setup in ``func`` at SS, everything else passed:
+       ``fail setup/func/SS: -0.015179 ns, pb_out_ready to
+       pb_out_desc[27]_reg/D; 61 of 12790 endpoints miss, by 0.4376 ns in
+       all``. The capturing register is clocked at 267.7 ps, 47 ps before
+       the mean arrival (314.8 ps) that the port budget counts from, and a
+       hold buffer on ``pb_out_ready`` takes 46 ps.
+     - ``3dc5d09``: the slice gets the top's swap stage after the route. It
+       made 4 cells slower for hold and 200 faster for setup.
+   * - E4a (late-change slice on S13)
+     - The patch route stopped before routing: ``[ERROR DRT-1231] Pin
+       u_queue.fifo_word\[8\]\[50\]_reg/SE does not have access point``,
+       and a second scan enable pin.
+     - ``575a64e``: the nets of the pins that the router names lose their
+       wires too, and the route runs again.
+   * - S13 with the swap stage
+     - SIGNOFF PASS, 28 checks: setup +14.5 ps at SS, hold +10.1 ps at FF,
+       IR 0.78% (5.5 mV), port skew 16.7 ps. But the project's floorplan
+       rules on the routed slice read ``FAIL utilisation: 56.3% of the core,
+       planned 52% (window 48 to 56%)``, because the trimmed core is 1.89 um
+       lower than the outline of S12.
+     - ``6429722``: the core height moves to the nearest height, up to four
+       rows either way, that keeps the row at the edge. For this netlist that
+       is one row up, S12's outline (core 121.284 x 99.630 um).
+   * - E4 (late-change slice on S13 with the swap stage)
+     - Routed without the access point stop: 174 cells added, 1 removed, 0
+       moved, 326 nets routed again. So the retry of ``575a64e`` has not run
+       on a real stop yet.
+     - Rebuilt on S14.
+
+A launcher script that waits for the slice and then starts ``make signoff``
+was stopped by the process id that its start had printed, which was not the
+script's own, so its waiting loop went on beside a second copy: from 23:14 two ``make signoff`` ran side by
+side for seven minutes. Both were stopped and everything that their
+placement phase had written was removed before the build went on. The build
+is now started once, in a session of its own (``setsid``).
+
+The slice S14
+-------------
+
+S14 is the slice from ``6429722`` on: synthesis as S13, outline as S12, the
+swap stage after the route.
