@@ -69,4 +69,67 @@ The slice S14
 -------------
 
 S14 is the slice from ``6429722`` on: synthesis as S13, outline as S12, the
-swap stage after the route.
+swap stage after the route. Its ``slice`` step took 3,839 s at six threads
+(route 3,006 s, 10.7 GiB peak).
+
+.. code-block:: text
+
+   Setup round 1: 48 endpoints under 15.0 ps, 103 cells swapped
+   Route ECO: 10 cells made slower for hold, 103 faster for setup, 113 changed in all
+   worst slack max 17.3          (flow constraints, scan ports left out of the swaps)
+   worst slack min 10.1
+   PASS  utilisation: 55.3% of the core, planned 52% (window 48 to 56%)
+   PASS  macros: distance from the core's north edge 0.15 um, under 1 um
+   PASS  cells: SLVT 20.7% of 33581 cells, at most 35%
+   FLOORPLAN PASS dispatcher_slice: 26 passed, 0 failed
+
+The slice's published clock figure (mean register arrival behind the top's
+BUFx16f) is 235.3 ps, against 237.5 ps for S12.
+
+S14's sign-off run (``signoff/dispatcher_slice.toml``, two jobs, 2,749 s in
+the placement phase beside the top's placement and the late-change slice)
+passes every check:
+
+.. code-block:: text
+
+   figures: ... synth_cells=31429 die_area_um2=12565 core_area_um2=12084 cell_area_um2=4949.5
+            power_mw=60.33 setup_slack_ns=0.024612 hold_slack_ns=0.009578
+   SIGNOFF PASS dispatcher_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its report also gives IR 0.72% (5.0 mV) of the slice's 1%, port-register
+skew 38.2 ps, clock skew 59.9 ps, clock pin slew 32.5 ps, mutants 93% of all
+and 85% of the control ones, 0 deck errors beyond the 13,387 stock markers.
+
+.. list-table:: The slice before and after the changes
+   :header-rows: 1
+
+   * - Run
+     - Core (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Routed utilisation
+     - Floorplan rules
+   * - S12 (earlier RTL)
+     - 121.284 x 99.630
+     - +22.4
+     - +5.8
+     - 55.3%
+     - pass
+   * - S13, no swaps
+     - 121.284 x 97.470
+     - -15.2
+     - passed
+     - 56.3%
+     - not run
+   * - S13, swaps
+     - 121.284 x 97.470
+     - +14.5
+     - +10.1
+     - 56.3%
+     - utilisation fails
+   * - S14
+     - 121.284 x 99.630
+     - +24.6
+     - +9.6
+     - 55.3%
+     - pass

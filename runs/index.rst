@@ -484,9 +484,45 @@ detailed routing, and the table says so.
      - not measured
      - 0 router markers, no judged deck error
      - cells_added 165, cells_moved 0; sketch loop +119.9 ps at SS (base +237.1)
+   * - S13a
+     - slice
+     - build C2 from ``83045ec`` (gens kept over a core reset, input ``cold_rst_n``): 31,435 cells at synthesis; macro row lowered 2.04 um to put its pins on tracks, rejected by the floorplan rules; stopped in the route
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - not routed
+     - core 121.284 x 99.360 um
+   * - S13
+     - slice
+     - C2 from ``00c1e92`` (core trimmed to keep the row at the edge): routed, final, sign-off run FAIL on setup alone; then the swap stage (``3dc5d09``), final, sign-off run SIGNOFF PASS
+     - -15.2 (func) without swaps; +14.5 (func) with them
+     - -437.6 without swaps; 0
+     - +10.1 (FF)
+     - not measured
+     - 0 router markers, no judged deck error
+     - core 121.284 x 97.470 um; routed utilisation 56.3%, over the floorplan rules' 56%; IR 0.78%
+   * - E4a, E4
+     - slice, late change
+     - patch stage on S13: stopped on DRT-1231 at two scan enable pins (E4a); on S13 with swaps routed (E4), 174 cells added, 1 removed, 0 moved, 326 nets routed again; superseded by S14
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - not judged
+     - patch route fix ``575a64e``
+   * - S14
+     - slice
+     - C2 from ``6429722`` (core at the nearest height that keeps the row at the edge, S12's outline): routed, swap stage (10 cells slower for hold, 103 faster for setup), final, GDS
+     - +17.3 (flow)
+     - 0 (flow)
+     - +10.1 (flow)
+     - not measured
+     - 0 router markers
+     - core 121.284 x 99.630 um, utilisation 55.3% routed, SLVT 20.7% of 33,581 cells; route 3,006 s
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g) and *Clean build C1* (C1, T14).
+*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g), *Clean build C1* (C1, T14) and *Clean build C2* (S13a to S14).
 
 *Routing fixes* traces every congestion and pin-access fix of both levels, from S7 to T12, to its figures before and after.

@@ -20,63 +20,71 @@ fill the spine, and its M7 wires (orange) cross the slices to the engine ports
 on the north edge and the packet-buffer ports on the south edge. Power straps
 are left out.
 
-**The design is not signed off.** The first `make signoff` from a clean
-checkout (build C1, record *Clean build C1*) rebuilt the slice and the
-late-change slice bit for bit as runs S12 and E2, and the slice's sign-off run
-in it gives SIGNOFF PASS. Its top, run T14, misses the project's flat checks
-by a few picoseconds: insertion 597.9 ps at SS against 595 ps, flat setup
--2.2 ps at SS on an engine return input and flat hold -5.3 ps at FF on engine
-dispatch outputs, and its sign-off run (28 checks passed, the deck
-included) fails only the port registers' clock skew (61.7 ps at SS against
-55.6 ps, T13g 50.9 ps). The port budgets' reference is the cause of the last two:
-the flow and the sign-off command count them from the mean arrival at the
-top's own registers, the flat check from every register of both levels. C1
-stopped before the late change's top.
+**The design is not signed off.** Commit `83045ec` changed the reorder
+buffer so that a return held over a core reset is dropped (design review,
+case C4). The change adds the slice input `cold_rst_n` and alters both
+netlists, so the layouts of the earlier RTL (runs S12, T13g, E2, E3b and
+clean build C1's top T14) no longer stand for the design. Their figures stay
+in the table below, marked, only where the current RTL has none yet.
 
-Built stage by stage, the base passes everything: the slice on run S12 and
-the top on run T13g each give SIGNOFF PASS (top: setup +16.6 ps at SS, hold
-+8.2 ps at FF, 30 checks), and every own check passes on T13g: flat insertion
-591.5 ps and skew 89.0 ps at SS, flat setup +0.3 ps at SS and hold +1.9 ps at
-FF, the floorplan rules and the scan shift of all 37 chains.
+The second clean build, C2 (record *Clean build C2*), has rebuilt the slice
+for the current RTL as run S14, from commit `6429722`: it gives SIGNOFF PASS
+(28 checks: setup +24.6 ps at SS, hold +9.6 ps at FF, IR 0.72%), and the
+project's floorplan rules pass on it (utilisation 55.3% routed, SLVT 20.7%).
+Its late-change slice, run E5 (174 cells added, none moved), was in its patch
+route when these figures were written. Its top, run T15, was in its placement
+stages. The base top's sign-off run, the late change's top and the revision's
+sign-off runs have not run on the current RTL.
 
-The late change is built as a second revision from patches in `eco/` and a
-patch stage on the base's routed databases. Its slice (run E2, 165 cells
-added and none moved) gives SIGNOFF PASS, with the patched layout proven
-equivalent to the patched RTL. Its top is not signed off: run E3 failed the
-slew check on the read bit's long wires (440.6 ps against 320 ps), and run
-E3b, with the pin buffers at their pins, still left 464.5 ps at one mux gate.
-The patch script now puts a second buffer halfway on the long runs, and has
-been previewed through legalisation but not routed.
+On the earlier RTL the base passed everything stage by stage (S12 and T13g
+each SIGNOFF PASS, and every own check on T13g), while C1's top T14 missed
+the flat insertion (597.9 ps at SS), flat setup and hold by a few picoseconds
+and the sign-off run's port-register skew (61.7 ps against 55.6 ps). The
+flow has since been changed for those misses and has not yet run on a routed
+top: the route swap stage times output hold 15 ps tighter than sign-off with
+the sign corrected (`d381dde`), and the clock balance slows the
+early register taps and picks the branch delay chain's flavour (`43c77b2`).
+The late change's top, run E3b on T13g, left 464.5 ps of slew on the read
+bit's long wires; the patch script now adds a second buffer halfway on them
+and has not been routed.
+
+Scripts of ECOs and metal changes that the current flow no longer needs stay
+in `flow/scripts/`, outside the build and CI: `patch_chain_end.tcl` mended
+T13's APB chain end on its routed top (run T13c, through the patch target of
+commit `fea5dfc`), `patch_hold.tcl` is the delay-cell edit of the same patch
+stage (commit `fea5dfc`), and `match_flavours.py` copied T13g's flavours onto
+the late-change top E3 (commit `c90579a`).
 
 ## Targets and results
 
 The RTL is frozen at commit `748a07a`: later RTL changes need a reason from a
-report, a review or a failing test. Two have followed: at `e83a84f` the
+report, a review or a failing test. Three have followed: at `e83a84f` the
 engine returns are registered at their ports, for the worst placed path of
-run T3, and an assertion in `dispatch_queue` now checks in every bench run
-that the branch which coverage excludes is never taken (the bench may not
-reach inside the design). Synthesis drops assertions, and the slice's netlist
-is unchanged apart from source-line attributes. Figures come from the runs named in the
-last column, whose records are in `runs/`. Timing is at SS (0.63 V, 100 C)
-with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
+run T3; at `6202638` an assertion in `dispatch_queue` checks in every bench
+run that the branch which coverage excludes is never taken (synthesis drops
+it); and at `83045ec` the reorder gens survive a core reset alone, for review
+case C4. Figures come from the runs and commits named in the last column,
+whose records are in `runs/`. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+35 ps setup uncertainty, hold at FF with 8 ps. "Earlier RTL" marks a figure
+of a layout from before `83045ec`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 900 MHz (1.111 ns) | +22.4 ps setup at SS, +5.8 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S12 |
-| Core clock, top | 900 MHz (1.111 ns) | +16.6 ps setup at SS, +8.2 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS, T13g; T13c +15.6 and +4.2 ps); flat across both levels +0.3 ps setup at SS, +1.9 ps hold at FF after the clock balance stage (T13: -32.7 and -3.1 ps); clean build T14: flat -2.2 ps setup at SS and -5.3 ps hold at FF | T13g; T14 (C1) |
-| Throughput per port | at least 600 M descriptors/s, engines chosen uniformly over the sixteen | 706.3 M/s on the slowest port, engines chosen uniformly; with every flow on eight engines the reference model gives 558 M/s (0.62 a cycle), below the target, not measured by a bench run | bench `workload` |
-| Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload` |
-| Slice utilization | 52% | 52.1% placed, 55.3% routed with the tree and repair | S4, S12 |
-| Channels between slices | at most 12 um | 12 um | T2 |
-| SLVT share | at most 35% of cells | slice 17.1%, top 12.0% of 64,840 cells routed | S12, T12b |
-| Slice size | about 24,000 cells (plan) | 31,721 cells at first synthesis, 8 table entries | S2 |
-| Top size | about 17,000 cells (plan) | 48,194 own cells at synthesis with the return port registers (45,688 in T3) | T4 |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 591.5 and 89.0 ps, TT 491.6 and 82.1 ps, FF 439.1 and 77.1 ps, over every register and macro clock pin of both levels (T13: 591.6 and 108.6 ps at SS); clean build: SS 597.9 and 97.0 ps (insertion missed) | T13g with S12; T14 (C1) |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.73% (5.1 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array | S12, T13c |
-| DRC | no class of error beyond a stock block's | both levels clean beyond the deck's stock markers, 0 router markers (top: 392 of 1,960 windows, the command's sample) | S12, T11, T12b |
-| Top global route | no overflow before detailed routing | 0 (79 in T4, in the south slices' pin tiles) | T5 to T12b |
-| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E2 |
-| Late change, top | equivalent to the patched RTL, frozen pins and clock tree, same targets | 23 added, 0 moved; equiv, frozen, setup +16.5 ps, hold +7.9 ps pass; slew 440.6 ps against 320 ps and flat setup -93.7 ps on the read bit's wires (not signed off); E3b with x8 pin buffers: 464.5 ps of slew at one mux gate | E3, E3b |
+| Core clock, slice | 900 MHz (1.111 ns) | +24.6 ps setup at SS, +9.6 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS). Earlier RTL: +22.4 and +5.8 ps (S12) | S14, `6429722` |
+| Core clock, top | 900 MHz (1.111 ns) | not yet measured on the current RTL. Earlier RTL: +16.6 ps setup at SS, +8.2 ps hold at FF by the sign-off run (SIGNOFF PASS), flat +0.3 ps setup and +1.9 ps hold (T13g); flat -2.2 ps setup and -5.3 ps hold (T14) | T13g, `bd1b477`; T14, `4545ea3` |
+| Throughput per port | at least 600 M descriptors/s, engines chosen uniformly over the sixteen | 706.3 M/s on the slowest port, engines chosen uniformly; with every flow on eight engines the reference model gives 558 M/s (0.62 a cycle), below the target, not measured by a bench run | bench `workload` in S14's sign-off run, `6429722` |
+| Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload`, `6429722` |
+| Slice utilization | 52% | 51.9% placed, 55.3% routed with the tree, repair and swaps | S14, `6429722` |
+| Channels between slices | at most 12 um | 12 um, checked by the floorplan rules on every placed top | T2 on, `6429722` (CI) |
+| SLVT share | at most 35% of cells | slice 20.7% of 33,581 cells routed; top 12.0% of 64,840 cells routed (earlier RTL) | S14, `6429722`; T12b |
+| Slice size | about 24,000 cells (plan) | 31,429 cells at synthesis, 8 table entries (31,715 at freeze) | S14, `6429722` |
+| Top size | about 17,000 cells (plan) | 48,225 own cells at synthesis (C2); the return port registers added 2,506 (45,688 in T3) | C2, `6429722` |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | not yet measured on the current RTL. Earlier RTL: SS 591.5 and 89.0 ps, TT 491.6 and 82.1 ps, FF 439.1 and 77.1 ps (T13g with S12); SS 597.9 and 97.0 ps, insertion missed (T14) | T13g, `bd1b477`; T14, `4545ea3` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array (earlier RTL) | S14, `6429722`; T13c |
+| DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top clean beyond the deck's stock markers, 0 router markers, 392 of 1,960 windows, the command's sample (earlier RTL) | S14, `6429722`; T14 |
+| Top global route | no overflow before detailed routing | not yet run on the current RTL. Earlier RTL: 0 (79 in T4, in the south slices' pin tiles) | T5 to T14 |
+| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | not yet finished on the current RTL (E5 patched with 174 cells added, none moved). Earlier RTL: 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E5, `6429722`; E2, `a2ef93e` |
+| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | not yet run on the current RTL. Earlier RTL: 23 added, 0 moved; slew 440.6 ps against 320 ps on the read bit's wires (E3), 464.5 ps with x8 pin buffers (E3b) | E3, `c90579a`; E3b, `0ec197c` |
 
 ## Using the repository
 
@@ -138,20 +146,22 @@ where the dispatch queue's assertion must fire.
 
 ## Open items
 
-- Run T14 (build C1) misses flat insertion (597.9 ps at SS), flat setup
-  (-2.2 ps at SS) and flat hold (-5.3 ps at FF). The top's flow should count
-  the port budgets from the flat mean and the clock balance should aim at the
-  insertion limit with margin; a trial of the first, a 15 ps tighter budget
-  in the swap stage, was not finished.
-- The late change's top has not been routed with the repeated spare-bit
-  runs, and neither revision's top has a sign-off run from the clean build.
+- Build C2 is not finished: its top (T15) and the late change were still running when this was written. `make signoff` in the same folder goes on where it stopped (*Clean build C2*).
+- The top of the current RTL has not been routed or signed off, and neither
+  has the late change's top. The flow's changes for T14's misses (output hold
+  margin sign, tap balance, branch delay chain flavour) have run only in a
+  trial with placement parasitics.
+- The patch route's retry after a pin without an access point (DRT-1231) has
+  not met a real stop: the late-change slice that stopped on it was routed
+  again on a changed base, where the stop did not recur.
 - The top's detailed route peaked at 42.9 GiB of the machine's 47 GiB in C1
-  (its stubborn-tiles pass), without swap space but not well under the
-  memory. `make signoff` takes over nine hours on this machine against the
-  five aimed at. The two top routes (2.2 h each for the base and about 1.8 h
-  for the late change's patch) are most of it.
+  (its stubborn-tiles pass). `make signoff` takes over nine hours on this
+  machine against the five aimed at; the two top routes are most of it.
 - A route of only the changed nets of a patch cut the top's patch stage from
   6,330 s to about 1,500 s in a trial, but left markers that only a
   whole-design check shows; it is not in the flow.
 - A patch route that removes cells crashed the router while it wrote back
   its access points (run T13d), so the clock balance uses flavour swaps.
+- The testbench accepts either gen for the up to 17 entries a port may have
+  toggled in the last cycles before a mid-traffic core reset, and no run
+  drives resets that overlap by one or two cycles (design review R12, R16).
