@@ -133,3 +133,28 @@ and 85% of the control ones, 0 deck errors beyond the 13,387 stock markers.
      - +9.6
      - 55.3%
      - pass
+
+The top T15 to its global route
+-------------------------------
+
+The top's placement phase on S14's views (commit ``6429722``, eight threads)
+took 2,871 s beside the slice's sign-off run and the late-change slice. Its
+synthesis gives 48,225 cells of its own (T4: 48,194). The tree stage put one
+BUFx4 in the register branch, which took the top's registers from 744.9 to
+777.4 ps against the slices' 769.9 ps on placement parasitics. The global
+route has no overflow:
+
+.. code-block:: text
+
+   3_1_global_place 849 s     3_2_detail_place 408 s     4_1_cts 68 s
+   4_3_repair 136 s           5_1_grt 516 s              5_1_hold 327 s      5_1_slew 367 s
+   Total         12132414       2574437           21.22%             0 /  0 /  0
+   5_1_slew      worst slack max -179.4 (flow constraints, scan ports timed), min -10.8
+
+A trial of the clock balance stage of ``43c77b2`` on the tree stage's
+database of an earlier attempt at this top, placed on S13's views, with
+placement parasitics instead of the route's extraction, ran
+through its new steps: 8 H-tree repeaters below the branches were made
+slower, and the register branch's delay chain took the SLVT flavour, which
+lowered the estimated skew over both levels from 74.1 to 67.8 ps. The top's
+route, swap and balance stages have not run.
