@@ -520,9 +520,18 @@ detailed routing, and the table says so.
      - not measured
      - 0 router markers
      - core 121.284 x 99.630 um, utilisation 55.3% routed, SLVT 20.7% of 33,581 cells; route 3,006 s
+   * - C2, T15
+     - top
+     - placement phase of build C2 on S14's views: synthesis, floorplan, placement, tree, chains, hold, global route, slew stage; not routed
+     - -179.4 (flow constraints, scan ports timed)
+     - -6,985.3 (flow)
+     - -10.8 (flow)
+     - 0
+     - not routed
+     - 48,225 cells at synthesis; placement phase 2,871 s
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g), *Clean build C1* (C1, T14) and *Clean build C2* (S13a to S14).
+*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g), *Clean build C1* (C1, T14) and *Clean build C2* (S13a to S14, T15).
 
 *Routing fixes* traces every congestion and pin-access fix of both levels, from S7 to T12, to its figures before and after.
