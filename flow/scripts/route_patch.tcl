@@ -197,9 +197,11 @@ global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/
 foreach master $open_blocks {
   $master setType BLOCK
 }
-# A patch can leave a pin of a net that it did not touch without an access point (DRT-1231 on two scan
-# enable pins of the late-change slice in build C2), and the router then stops before it routes. Those
-# nets lose their wires as well, from the pins that the stage's log names, and the route runs again.
+# A patch can leave a pin of a net that it did not touch without an access point (DRT-1231 on scan pins
+# of the late-change slice in build C2), and the router then stops, part way through its iterations.
+# The nets of the pins that the stage's log names lose their wires, and so do the patch's own nets,
+# whose partial route the stop has left in the database: a retry that kept it ended with 1,278 markers
+# that its iterations never touched. The route then runs again.
 set stage_log $::env(BUILD_DIR)/logs/$stage.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
@@ -234,6 +236,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   if {$unrouted == 0} {
     error "DRT-1231 named no pin on a routed net: $message"
+  }
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   foreach master $open_blocks {
     $master setType CORE
