@@ -54,9 +54,8 @@ What stopped it
        is one row up, S12's outline (core 121.284 x 99.630 um).
    * - E4 (late-change slice on S13 with the swap stage)
      - Routed without the access point stop: 174 cells added, 1 removed, 0
-       moved, 326 nets routed again. So the retry of ``575a64e`` has not run
-       on a real stop yet.
-     - Rebuilt on S14.
+       moved, 326 nets routed again.
+     - Rebuilt on S14 (below).
 
 A launcher script that waits for the slice and then starts ``make signoff``
 was stopped by the process id that its start had printed, which was not the
@@ -133,6 +132,29 @@ and 85% of the control ones, 0 deck errors beyond the 13,387 stock markers.
      - +9.6
      - 55.3%
      - pass
+
+The late-change slice on S14
+----------------------------
+
+The late-change slice E5 is patched on S14 (174 cells added, 1 removed, 0
+moved, 326 nets routed again). Its patch route met the access point stop in
+its second iteration, after 1,278 markers were left, and the retry of
+``575a64e`` took up the named net and routed again in the same session:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3091.          first route, iteration 0
+   [INFO DRT-0199]   Number of violations = 1278.          iteration 1
+   [ERROR DRT-1231] Pin u_table.entry_hash\[0\]\[71\]_reg/SI does not have access point
+   Patch: net _05659_ of u_table.entry_hash\[0\]\[71\]_reg/SI routed again
+   [INFO DRT-0199]   Number of violations = 12151.         second route, iteration 0
+   [INFO DRT-0199]   Number of violations = 1278.          iterations 5 to 64, no time spent
+   Error: final.tcl, 116 0 unrouted nets and 1278 router markers
+
+The stop had left the first route's wires of the patch's nets in the
+database, and the second route took them as fixed, so its iterations never
+touched the 1,278 markers. From ``eaeade4`` the retry takes up the patch's
+own nets as well. The late-change slice was then run again with it.
 
 The top T15 to its global route
 -------------------------------
