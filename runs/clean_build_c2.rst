@@ -154,7 +154,19 @@ its second iteration, after 1,278 markers were left, and the retry of
 The stop had left the first route's wires of the patch's nets in the
 database, and the second route took them as fixed, so its iterations never
 touched the 1,278 markers. From ``eaeade4`` the retry takes up the patch's
-own nets as well. The late-change slice was then run again with it.
+own nets as well. The late-change slice was then run again with it, by hand
+(``make eco-slice THREADS=7``), while the route phase had begun. That phase's
+slice checks, whose late-change targets depend on the same database, started
+a second patch route in the same folder a minute later. Both were stopped and
+the late-change slice alone was started again; the slice checks stay to be
+run. Before that they had passed the scan shift of S14:
+
+.. code-block:: text
+
+   scan-shift: PASS, 4 chains of 1510 to 1511 flops (6041 in all, 1 inverting) shifted 3038 cycles as traced
+
+The route phase's late-change top synthesis also failed, because it needs
+the late-change slice.
 
 The top T15 to its global route
 -------------------------------

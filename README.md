@@ -31,9 +31,11 @@ The second clean build, C2 (record *Clean build C2*), has rebuilt the slice
 for the current RTL as run S14, from commit `6429722`: it gives SIGNOFF PASS
 (28 checks: setup +24.6 ps at SS, hold +9.6 ps at FF, IR 0.72%), and the
 project's floorplan rules pass on it (utilisation 55.3% routed, SLVT 20.7%).
-Its late-change slice, run E5 (174 cells added, none moved), was in its patch
-route when these figures were written. Its top, run T15, was in its placement
-stages. The base top's sign-off run, the late change's top and the revision's
+Its late-change slice, run E5 (174 cells added, none moved), stopped in its
+patch route on a pin without an access point, and its route was running again
+with the corrected retry when these figures were written. Its top, run T15, is
+placed and globally routed with no overflow, and its detailed route was
+running. The base top's sign-off run, the late change's top and the revision's
 sign-off runs have not run on the current RTL.
 
 On the earlier RTL the base passed everything stage by stage (S12 and T13g
@@ -83,7 +85,7 @@ of a layout from before `83045ec`.
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array (earlier RTL) | S14, `6429722`; T13c |
 | DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top clean beyond the deck's stock markers, 0 router markers, 392 of 1,960 windows, the command's sample (earlier RTL) | S14, `6429722`; T14 |
 | Top global route | no overflow before detailed routing | not yet run on the current RTL. Earlier RTL: 0 (79 in T4, in the south slices' pin tiles) | T5 to T14 |
-| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | not yet finished on the current RTL (E5 patched with 174 cells added, none moved). Earlier RTL: 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E5, `6429722`; E2, `a2ef93e` |
+| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | not yet finished on the current RTL (E5: 174 cells added, none moved; its patch route stopped once, see open items). Earlier RTL: 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E5, `6429722`; E2, `a2ef93e` |
 | Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | not yet run on the current RTL. Earlier RTL: 23 added, 0 moved; slew 440.6 ps against 320 ps on the read bit's wires (E3), 464.5 ps with x8 pin buffers (E3b) | E3, `c90579a`; E3b, `0ec197c` |
 
 ## Using the repository
@@ -146,14 +148,21 @@ where the dispatch queue's assertion must fire.
 
 ## Open items
 
-- Build C2 is not finished: its top (T15) and the late change were still running when this was written. `make signoff` in the same folder goes on where it stopped (*Clean build C2*).
+- Build C2 is not finished: its top's route (T15) and the late change were
+  still running when this was written, and its top's sign-off run and own
+  checks, the late change's top and both late-change sign-off runs have not
+  run. `make signoff` in the same folder goes on where it stopped (*Clean
+  build C2*). The slice checks of its route phase were stopped after the scan
+  shift of S14 passed (4 chains, 6,041 flops).
 - The top of the current RTL has not been routed or signed off, and neither
   has the late change's top. The flow's changes for T14's misses (output hold
   margin sign, tap balance, branch delay chain flavour) have run only in a
   trial with placement parasitics.
-- The patch route's retry after a pin without an access point (DRT-1231) has
-  not met a real stop: the late-change slice that stopped on it was routed
-  again on a changed base, where the stop did not recur.
+- The late-change slice E5 stopped on a pin without an access point
+  (DRT-1231) in its patch route. The first retry kept the stopped route's
+  partial wires and left 1,278 markers; the retry now takes up the patch's own
+  nets as well (`eaeade4`) and was running again at the end of this build
+  session.
 - The top's detailed route peaked at 42.9 GiB of the machine's 47 GiB in C1
   (its stubborn-tiles pass). `make signoff` takes over nine hours on this
   machine against the five aimed at; the two top routes are most of it.
