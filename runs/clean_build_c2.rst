@@ -151,10 +151,12 @@ its second iteration, after 1,278 markers were left, and the retry of
    [INFO DRT-0199]   Number of violations = 1278.          iterations 5 to 64, no time spent
    Error: final.tcl, 116 0 unrouted nets and 1278 router markers
 
-The stop had left the first route's wires of the patch's nets in the
-database, and the second route took them as fixed, so its iterations never
-touched the 1,278 markers. From ``eaeade4`` the retry takes up the patch's
-own nets as well. The late-change slice was then run again with it, by hand
+Our reading was that the stop had left the first route's wires of the
+patch's nets in the database and that the second route took them as fixed,
+since its iterations spent no time on the 1,278 markers. From ``eaeade4`` the
+retry takes up the patch's own nets as well. On the run with it, the retry's
+first iteration read the same 12,151 markers as before, so that reading is
+not confirmed, and the run had not ended when this record was written. The late-change slice was then run again with it, by hand
 (``make eco-slice THREADS=7``), while the route phase had begun. That phase's
 slice checks, whose late-change targets depend on the same database, started
 a second patch route in the same folder a minute later. Both were stopped and

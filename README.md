@@ -159,10 +159,11 @@ where the dispatch queue's assertion must fire.
   margin sign, tap balance, branch delay chain flavour) have run only in a
   trial with placement parasitics.
 - The late-change slice E5 stopped on a pin without an access point
-  (DRT-1231) in its patch route. The first retry kept the stopped route's
-  partial wires and left 1,278 markers; the retry now takes up the patch's own
-  nets as well (`eaeade4`) and was running again at the end of this build
-  session.
+  (DRT-1231) in its patch route. The first retry left 1,278 markers that its
+  iterations never worked on. The retry now takes up the patch's own nets as
+  well (`eaeade4`), but its first iteration read the same 12,151 markers as
+  before, and it had not ended when this was written, so the stop is not
+  mended.
 - The top's detailed route peaked at 42.9 GiB of the machine's 47 GiB in C1
   (its stubborn-tiles pass). `make signoff` takes over nine hours on this
   machine against the five aimed at; the two top routes are most of it.
