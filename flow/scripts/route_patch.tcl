@@ -199,9 +199,9 @@ foreach master $open_blocks {
 }
 # A patch can leave a pin of a net that it did not touch without an access point (DRT-1231 on scan pins
 # of the late-change slice in build C2), and the router then stops, part way through its iterations.
-# The nets of the pins that the stage's log names lose their wires, and so do the patch's own nets,
-# whose partial route the stop has left in the database: a retry that kept it ended with 1,278 markers
-# that its iterations never touched. The route then runs again.
+# The nets of the pins that the stage's log names lose their wires, and so do the patch's own nets, and
+# the route runs again. A retry that took up only the named nets ended with 1,278 markers that its
+# iterations never worked on.
 set stage_log $::env(BUILD_DIR)/logs/$stage.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
