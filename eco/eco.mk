@@ -91,6 +91,7 @@ $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_START = $(SLICE_BUILD)/6_final.od
 $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_SPEF = $(SLICE_BUILD)/6_final.spef
 $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_EDITS = $(ECO_SLICE_BUILD)/patch_edits.tcl
 $(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_STAGE = 5_4_patch
+$(ECO_SLICE_BUILD)/5_4_patch.odb: export PATCH_ROUTE_ALL = 1
 $(ECO_SLICE_BUILD)/5_4_patch.odb: private export LD_PRELOAD = $(ROUTE_MALLOC)
 $(ECO_SLICE_BUILD)/5_4_patch.odb: $(SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/patch_edits.tcl \
 		eco/patch_slice_procs.tcl flow/scripts/route_patch.tcl flow/scripts/route_layers.tcl

@@ -197,6 +197,25 @@ global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/
 foreach master $open_blocks {
   $master setType BLOCK
 }
+
+# Whole route on the patch's guides
+# With the base's wires kept, the late-change slice's route left 1,278 markers that its iterations never
+# took up, 1,184 of them on clock nets with the tree's spacing rule (run E5). Where PATCH_ROUTE_ALL
+# is set, every signal and clock net loses its wires and is routed again on the guides, as in the base.
+if {[info exists ::env(PATCH_ROUTE_ALL)]} {
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend rerouted $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Patch: every net routed again, [llength $rerouted] nets"
+}
+
 # A patch can leave a pin of a net that it did not touch without an access point (DRT-1231 on scan pins
 # of the late-change slice in build C2), and the router then stops, part way through its iterations.
 # The nets of the pins that the stage's log names lose their wires, and so do the patch's own nets, and
