@@ -191,10 +191,20 @@ $(TOP_BUILD)/5_4_balance.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/clock_balanc
 		build/dispatcher_slice/6_clock_latency.txt build/dispatcher_slice/6_clock_range.txt $(TOP_SDC_FILES)
 	$(call TOP_STAGE,5_4_balance,clock_balance.tcl)
 
+# Swaps again after the balance
+# The balance moves the top's registers about 18 ps later on the mean and leaves some early taps as they
+# were, so input paths that the first swaps had closed with their margin missed again (run T15: -11.0 ps
+# at SS in sign-off on eng_ret_valid[14], -23.7 ps flat).
+$(TOP_BUILD)/5_5_eco.odb: export PORT_FLAT_MARGIN = 15
+$(TOP_BUILD)/5_5_eco.odb: export ROUTE_ECO_START = 5_4_balance
+$(TOP_BUILD)/5_5_eco.odb: export ROUTE_ECO_STAGE = 5_5_eco
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_4_balance.odb flow/scripts/route_eco.tcl $(TOP_SDC_FILES)
+	$(call TOP_STAGE,5_5_eco,route_eco.tcl)
+
 # Fill, final database, netlist, DEF and extracted timing
 $(TOP_BUILD)/6_final.odb: export FINAL_KEEP_MARKERS = 1
-$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_4_balance
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_balance.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
+$(TOP_BUILD)/6_final.odb: export ROUTED_STAGE = 5_5_eco
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco.odb flow/scripts/final.tcl $(TOP_SDC_FILES)
 	$(call TOP_STAGE,6_final,final.tcl)
 
 # GDS, merged with the slice's own GDS

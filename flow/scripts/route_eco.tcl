@@ -8,7 +8,9 @@
 # failing setup paths a faster one.
 set corners {slow fast typ}
 source flow/scripts/load.tcl
-read_db $build/5_2_route.odb
+set start [expr {[info exists ::env(ROUTE_ECO_START)] ? $::env(ROUTE_ECO_START) : "5_2_route"}]
+set stage [expr {[info exists ::env(ROUTE_ECO_STAGE)] ? $::env(ROUTE_ECO_STAGE) : "5_3_eco"}]
+read_db $build/$start.odb
 restrict_cells
 set block [ord::get_db_block]
 
@@ -163,5 +165,5 @@ foreach corner {slow fast typ} {
 }
 
 # The routing is the detailed route's, so its marker report stands for this database too.
-file copy -force $build/reports/5_2_route_drc.rpt $build/reports/5_3_eco_drc.rpt
-write_db $build/5_3_eco.odb
+file copy -force $build/reports/5_2_route_drc.rpt $build/reports/${stage}_drc.rpt
+write_db $build/$stage.odb
