@@ -154,9 +154,69 @@ its second iteration, after 1,278 markers were left, and the retry of
 Our reading was that the stop had left the first route's wires of the
 patch's nets in the database and that the second route took them as fixed,
 since its iterations spent no time on the 1,278 markers. From ``eaeade4`` the
-retry takes up the patch's own nets as well. On the run with it, the retry's
-first iteration read the same 12,151 markers as before, so that reading is
-not confirmed, and the run had not ended when this record was written. The late-change slice was then run again with it, by hand
+retry takes up the patch's own nets as well. The run with it (seven threads)
+met the same stop at the same pin in the same iteration, and its retry then
+converged to exactly the markers that the first route had left:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12151.         retry, iteration 0
+   [INFO DRT-0199]   Number of violations = 2708.          iteration 1
+   [INFO DRT-0199]   Number of violations = 1288.          iteration 3
+   [INFO DRT-0199]   Number of violations = 1278.          iterations 4 to 64, no time from 5 on
+   Error: final.tcl, 116 0 unrouted nets and 1278 router markers
+
+So the wires of the patch's nets were not the cause. The markers are 1,196
+metal spacing, 33 end-of-line keep-out, 32 recheck, 13 shorts and 4
+end-of-line spacing, spread over the whole slice, and 1,184 of them name a
+clock net that carries one of the tree's non-default rules (``CTS_NDR_*``),
+mostly against ``VDD`` or ``VSS`` at the clock buffers' pins on M1 and M2:
+
+.. code-block:: text
+
+   Metal Spacing  srcs: net:VSS net:_29700_                  (10.0620, 17.8290) - (10.0980, 17.8470) on Layer M1
+   Metal Spacing  srcs: net:VDD net:clknet_0__29700_         (9.0310, 17.5590) - (9.0680, 17.5860) on Layer M2
+
+The base's own route of the same nets from its guides ended with none. From
+``2477507`` the slice's patch stage keeps the patch's guides but takes up the
+wires of every signal and clock net, so that the whole slice is routed again
+as in the base (``PATCH_ROUTE_ALL``). The top's patch route keeps its wires.
+
+E5 again with it (seven threads, beside the top's route) routed clean, with no
+access point stop, in 3,221 s at 12.8 GB:
+
+.. code-block:: text
+
+   Patch: 174 cells added, 1 removed, 0 moved, 0 resized, 326 nets to route again
+   Patch: every net routed again, 34083 nets
+   [INFO DRT-0199]   Number of violations = 10873.         iteration 0
+   [INFO DRT-0199]   Number of violations = 1430.          iteration 1
+   [INFO DRT-0199]   Number of violations = 0.             last iteration
+   Final: 0 signal nets without a wire, 0 router markers
+   worst slack max 17.2          (flow constraints)
+   worst slack min 10.2
+
+.. list-table:: The late-change slice's patch route
+   :header-rows: 1
+
+   * - Run
+     - Route
+     - Markers left
+     - Result
+   * - E5, ``575a64e``
+     - kept wires, named net taken up after the stop
+     - 1,278
+     - final stage failed
+   * - E5, ``eaeade4``
+     - kept wires, named net and the patch's nets taken up after the stop
+     - 1,278
+     - final stage failed, 5,243 s in all
+   * - E5, ``2477507``
+     - every net again on the patch's guides
+     - 0
+     - 3,221 s
+
+Before that, the late-change slice had been run by hand
 (``make eco-slice THREADS=7``), while the route phase had begun. That phase's
 slice checks, whose late-change targets depend on the same database, started
 a second patch route in the same folder a minute later. Both were stopped and
@@ -170,8 +230,8 @@ run. Before that they had passed the scan shift of S14:
 The route phase's late-change top synthesis also failed, because it needs
 the late-change slice.
 
-The top T15 to its global route
--------------------------------
+The top T15
+-----------
 
 The top's placement phase on S14's views (commit ``6429722``, eight threads)
 took 2,871 s beside the slice's sign-off run and the late-change slice. Its
@@ -194,3 +254,74 @@ through its new steps: 8 H-tree repeaters below the branches were made
 slower, and the register branch's delay chain took the SLVT flavour, which
 lowered the estimated skew over both levels from 74.1 to 67.8 ps. The top's
 route, swap and balance stages have not run.
+
+T15's route and its sign-off
+----------------------------
+
+The top's route step (``make final-top``, eight threads) took 9,091 s, of
+which the detailed route took 7,551 s at 41.8 GB peak and ended with no
+marker. The swap stage made 245 cells slower for hold and 350 faster for
+setup. The clock balance then slowed 15 H-tree repeaters below the branches
+and chose the L flavour for the root, the register branches and the branch
+delay chain:
+
+.. code-block:: text
+
+   Clock balance: slice registers 615.9 to 717.8 ps, mean 673.0 ps
+   Clock taps: top registers 575.4 to 670.4 ps, mean 635.7 ps
+   Clock balance: root SL, branches SL, delay L: top registers 598.8 to 670.4 ps (mean 641.4), skew 119.0 ps
+   Clock balance: root L, branches L, delay L: top registers 616.2 to 689.5 ps (mean 659.8), skew 101.9 ps
+   Final: 0 signal nets without a wire, 0 router markers
+   worst slack max -138.3        (flow constraints, on scan_out[30] in func; sign-off times scan ports in shift)
+   worst slack min 4.8
+
+The sign-off run on T15 was stopped after 23 of its check groups, once the second
+swap stage below had changed the database. By then it had failed one timing
+item and shown that the port-register skew, the one item under the pending
+row of the clocks check, no longer failed:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 334 s
+           fail setup/func/SS: -0.010959 ns (at least 0), eng_ret_valid[14] to
+           u_return_xbar.gen_engine[14].port_valid_q_reg/D; 8 of 20465 endpoints miss, by 0.04205 ns in all
+   FAIL  clocks       16 of 17 items passed, 1206 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row
+           dispatcher:clocks:port_skew/func/SS/clk: remove the row
+
+The capturing register is clocked at 581.8 ps, 78 ps before the reference
+register of the input budget (660.4 ps), and the data crosses 430 ps of
+repeated wire from the engine port. Flat timing over both levels read the
+same inputs, and the insertion check read the slices' registers late:
+
+.. code-block:: text
+
+   FLAT_TIMING FAIL mode=func corner=slow setup=-23.7 hold=26.2 tns=-239.5 reason="setup slack below zero"
+   FLAT_TIMING PASS mode=func corner=fast setup=142.7 hold=0.8 tns=0.0
+   CLOCK_INSERTION FAIL corner=slow clock=clk max=632.9 min=537.0 skew=96.0 reason="insertion over 595.0 ps"
+     part slice clock pins                 mean  367.8 min  364.2 max  372.4 ps over 8
+     part slice registers after their pin  mean  222.4 min  173.2 max  261.3 ps over 48424
+     part top registers                    mean  576.9 min  537.0 max  604.5 ps over 9191
+   CLOCK_INSERTION PASS corner=typ clock=clk max=523.9 min=432.9 skew=91.0
+   CLOCK_INSERTION PASS corner=fast clock=clk max=466.1 min=376.0 skew=90.0
+
+The misses of setup are all inputs from engines 14 and 15 and the engine
+credits (20 endpoints flat). The first swap stage had left them the 15 ps of
+input margin, and the balance, which runs after it, moved the top's
+registers about 18 ps later on the mean while some capturing taps stayed
+early. From ``ddae2b6`` a second swap stage (``5_5_eco``) runs on the
+balanced database, and the final stage starts from it. On T15 it gave T15b:
+
+.. code-block:: text
+
+   Hold round 1: 16 endpoints under 10.0 ps, 2 cells swapped
+   Setup round 1: 18 endpoints under 15.0 ps, 157 cells swapped
+   Setup round 2: 0 endpoints under 15.0 ps, 0 cells swapped
+   Route ECO: 2 cells made slower for hold, 157 faster for setup, 159 changed in all
+
+The flat insertion miss is of the clock structure, not of a stage. Against
+T13g (earlier RTL, insertion 591.5 ps) the slices' clock pins are reached
+about 20 ps later (364.2 to 372.4 ps against 329.6 to 352.9 ps) and S14's
+latest register is 22 ps later behind its pin (261.3 ps against 239.0 ps).
+The latest slice's branch already has the fastest flavour, so a flavour swap
+cannot take back 38 ps. It stays in the pending list with its figure.
