@@ -211,7 +211,11 @@ def is_buffer(inst):
 
 
 def next_on_chain(net, port, depth=0):
-    """The next flop whose SI the net reaches, or the scan output port, through buffers that repair added."""
+    """The next flop whose SI the net reaches, or the scan output port, through buffers that repair added.
+
+    The routed top drives a far scan output through up to a few tens of repeaters (chain 35 of run T15b
+    passed more than eight), so buffers are followed to a depth of 64, as for the scan ports below.
+    """
     if net is None:
         return None
     if any(bterm.getName() == port for bterm in net.getBTerms()):
@@ -220,7 +224,7 @@ def next_on_chain(net, port, depth=0):
     for iterm in loads:
         if iterm.getMTerm().getName() == "SI":
             return iterm.getInst()
-    if depth < 8:
+    if depth < 64:
         for iterm in loads:
             if is_buffer(iterm.getInst()):
                 found = next_on_chain(iterm.getInst().findITerm("Y").getNet(), port, depth + 1)
