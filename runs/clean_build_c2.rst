@@ -325,3 +325,47 @@ about 20 ps later (364.2 to 372.4 ps against 329.6 to 352.9 ps) and S14's
 latest register is 22 ps later behind its pin (261.3 ps against 239.0 ps).
 The latest slice's branch already has the fastest flavour, so a flavour swap
 cannot take back 38 ps. It stays in the pending list with its figure.
+
+T15b
+----
+
+T15b's flat checks read the same insertion and two of the twenty setup misses:
+
+.. code-block:: text
+
+   FLAT_TIMING FAIL mode=func corner=slow setup=-0.7 hold=26.2 tns=-0.9 reason="setup slack below zero"
+   u_return_xbar.gen_engine[14].port_data_q[26]_reg/D (SDFHx1_ASAP7_75t_L) 1622.1 1622.8   -0.7 (VIOLATED)
+   u_engine_credit.credit_q[0]_reg/D (SDFHx3_ASAP7_75t_R) 1630.0 1630.2   -0.1 (VIOLATED)
+   FLAT_TIMING PASS mode=func corner=fast setup=159.3 hold=0.8 tns=0.0
+   CLOCK_INSERTION FAIL corner=slow clock=clk max=632.9 min=537.0 skew=96.0 reason="insertion over 595.0 ps"
+
+The second swap stage took only the endpoints under 15 ps in the flow's view,
+with the inputs timed 15 ps tighter, and these two read -0.7 and -0.1 ps flat,
+so flat timing reads them more than 30 ps later than the flow does. They stay
+in the pending list.
+
+The floorplan rules on the routed top first failed on a chain that the
+scan-shift simulation had not yet judged:
+
+.. code-block:: text
+
+   FAIL  chains: chain 35 runs 2298 flops from scan_in[35] to scan_out[35]
+   FLOORPLAN FAIL dispatcher: 31 passed, 1 failed
+
+The chain's flops were all found, but its last flop drives ``scan_out[35]``
+on the west edge through more than the eight repeaters that the chain trace
+followed, while the scan port check already followed 64. From ``e41f10d`` the
+chain trace follows 64 too, and the rules pass on T15b:
+
+.. code-block:: text
+
+   PASS  chains: chain 35 runs 2298 flops from scan_in[35] to scan_out[35]
+   PASS  cells: SLVT 14.6% of 65176 cells, at most 35%
+   PASS  channels: widest 11.77 um between slices, at most 12.0
+   FLOORPLAN PASS dispatcher: 32 passed, 0 failed
+
+The first sign-off run on T15b was started beside the late change's top
+route. At 399 s, when the route's first iteration reached 24 GB, the kernel
+ended the sign-off run for memory (it had been given the higher OOM score,
+so that the route would survive). By then it had passed ``slack`` (30 of 30
+items) and 13 other check groups.

@@ -522,13 +522,31 @@ detailed routing, and the table says so.
      - core 121.284 x 99.630 um, utilisation 55.3% routed, SLVT 20.7% of 33,581 cells; route 3,006 s
    * - C2, T15
      - top
-     - placement phase of build C2 on S14's views: synthesis, floorplan, placement, tree, chains, hold, global route, slew stage; not routed
-     - -179.4 (flow constraints, scan ports timed)
-     - -6,985.3 (flow)
-     - -10.8 (flow)
+     - build C2 on S14's views: synthesis, floorplan, placement, tree, chains, hold, global route, slew stage, detailed route, swap stage, clock balance, final, GDS; sign-off run stopped after 23 check groups
+     - -11.0 (func, sign-off); flat func -23.7
+     - -42.1 (sign-off); flat -239.5
+     - +4.8 (flow); flat +0.8 (FF)
      - 0
-     - not routed
-     - 48,225 cells at synthesis; placement phase 2,871 s
+     - 0 router markers
+     - 48,225 cells at synthesis; route 7,551 s, 41.8 GB peak; flat insertion 632.9 ps, skew 96.0 ps at SS
+   * - E5
+     - slice, late change
+     - patch stage on S14: 174 cells added, 1 removed, 0 moved; with kept wires the route stopped on DRT-1231 and its retries ended at 1,278 markers; from ``2477507`` every net routed again on the patch's guides; final, GDS, sign-off run SIGNOFF PASS (29 checks)
+     - +25.0 (func)
+     - 0
+     - +10.2 (FF)
+     - not measured
+     - 0 router markers, no judged deck error
+     - patch stage 3,221 s, 12.8 GB; IR 0.72%; sketch loop +116.9 ps at SS; supply grid equal to S14's (32,432 shapes)
+   * - T15b
+     - top
+     - T15 with the second swap stage of ``ddae2b6`` (2 cells slower for hold, 157 faster for setup), final, GDS
+     - sign-off: see *Clean build C2*; flat func -0.7
+     - flat -0.9
+     - flat +0.8 (FF)
+     - 0
+     - 0 router markers
+     - flat insertion 632.9 ps, skew 96.0 ps at SS
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
