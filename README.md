@@ -10,9 +10,9 @@ levels: the hardened slice `dispatcher_slice`, placed once per port with six
 128x64 register-file macros, and the top `dispatcher` with the dispatch and
 return crossbars, the engine credit and load counters and the APB registers.
 
-![Routed top of run T12b](doc/images/dispatcher_routed.png)
+![Routed top of run T15b](doc/images/dispatcher_routed.png)
 
-The picture is the routed top of run T12b, drawn from its final GDS by
+The picture is the routed top of run T15b, drawn from its final GDS by
 `flow/scripts/gds_image.py`. The eight slices (dark) stand in two rows of
 four with their pin edges facing the spine, and each holds its six
 register-file macros (grey) along the far edge. The top's own M6 wires (blue)
@@ -20,35 +20,16 @@ fill the spine, and its M7 wires (orange) cross the slices to the engine ports
 on the north edge and the packet-buffer ports on the south edge. Power straps
 are left out.
 
-**The design is not signed off.** Commit `83045ec` changed the reorder
-buffer so that a return held over a core reset is dropped (design review,
-case C4). The change adds the slice input `cold_rst_n` and alters both
-netlists, so the layouts of the earlier RTL (runs S12, T13g, E2, E3b and
-clean build C1's top T14) no longer stand for the design. Their figures stay
-in the table below, marked, only where the current RTL has none yet.
-
-The second clean build, C2 (record *Clean build C2*), has rebuilt the slice
-for the current RTL as run S14, from commit `6429722`: it gives SIGNOFF PASS
-(28 checks: setup +24.6 ps at SS, hold +9.6 ps at FF, IR 0.72%), and the
-project's floorplan rules pass on it (utilisation 55.3% routed, SLVT 20.7%).
-Its late-change slice, run E5 (174 cells added, none moved), stopped in its
-patch route on a pin without an access point, and its route was running again
-with the corrected retry when these figures were written. Its top, run T15, is
-placed and globally routed with no overflow, and its detailed route was
-running. The base top's sign-off run, the late change's top and the revision's
-sign-off runs have not run on the current RTL.
-
-On the earlier RTL the base passed everything stage by stage (S12 and T13g
-each SIGNOFF PASS, and every own check on T13g), while C1's top T14 missed
-the flat insertion (597.9 ps at SS), flat setup and hold by a few picoseconds
-and the sign-off run's port-register skew (61.7 ps against 55.6 ps). The
-flow has since been changed for those misses and has not yet run on a routed
-top: the route swap stage times output hold 15 ps tighter than sign-off with
-the sign corrected (`d381dde`), and the clock balance slows the
-early register taps and picks the branch delay chain's flavour (`43c77b2`).
-The late change's top, run E3b on T13g, left 464.5 ps of slew on the read
-bit's long wires; the patch script now adds a second buffer halfway on them
-and has not been routed.
+**The design is not signed off.** The second clean build, C2 (record *Clean
+build C2*), has built both levels and the late change from the current RTL
+(commit `83045ec` and the flow up to `ddae2b6`). The slice S14 and the
+late-change slice E5 each give SIGNOFF PASS. On the top T15b the project's
+flat checks miss two targets: the clock insertion is 632.9 ps at SS against
+595 ps, and flat setup misses by 0.7 ps on two engine return inputs. The top's
+sign-off run on T15b had passed every check group but DRC and mutants when
+this was written, the late change's top E6 (26 cells added, none moved, routed
+with no marker) was in its own sign-off run, and `make signoff` has not yet
+run start to end on the current commit (see open items).
 
 Scripts of ECOs and metal changes that the current flow no longer needs stay
 in `flow/scripts/`, outside the build and CI: `patch_chain_end.tcl` mended
@@ -67,26 +48,25 @@ run that the branch which coverage excludes is never taken (synthesis drops
 it); and at `83045ec` the reorder gens survive a core reset alone, for review
 case C4. Figures come from the runs and commits named in the last column,
 whose records are in `runs/`. Timing is at SS (0.63 V, 100 C) with 5% OCV and
-35 ps setup uncertainty, hold at FF with 8 ps. "Earlier RTL" marks a figure
-of a layout from before `83045ec`.
+35 ps setup uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 900 MHz (1.111 ns) | +24.6 ps setup at SS, +9.6 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS). Earlier RTL: +22.4 and +5.8 ps (S12) | S14, `6429722` |
-| Core clock, top | 900 MHz (1.111 ns) | not yet measured on the current RTL. Earlier RTL: +16.6 ps setup at SS, +8.2 ps hold at FF by the sign-off run (SIGNOFF PASS), flat +0.3 ps setup and +1.9 ps hold (T13g); flat -2.2 ps setup and -5.3 ps hold (T14) | T13g, `bd1b477`; T14, `4545ea3` |
+| Core clock, slice | 900 MHz (1.111 ns) | +24.6 ps setup at SS, +9.6 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S14, `6429722` |
+| Core clock, top | 900 MHz (1.111 ns) | every setup and hold item of the sign-off run passes (30 of 30; its DRC was still running); flat over both levels -0.7 ps setup at SS (2 endpoints, -0.9 ps in all) and +0.8 ps hold at FF | T15b, `ddae2b6` |
 | Throughput per port | at least 600 M descriptors/s, engines chosen uniformly over the sixteen | 706.3 M/s on the slowest port, engines chosen uniformly; with every flow on eight engines the reference model gives 558 M/s (0.62 a cycle), below the target, not measured by a bench run | bench `workload` in S14's sign-off run, `6429722` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload`, `6429722` |
 | Slice utilization | 52% | 51.9% placed, 55.3% routed with the tree, repair and swaps | S14, `6429722` |
-| Channels between slices | at most 12 um | 12 um, checked by the floorplan rules on every placed top | T2 on, `6429722` (CI) |
-| SLVT share | at most 35% of cells | slice 20.7% of 33,581 cells routed; top 12.0% of 64,840 cells routed (earlier RTL) | S14, `6429722`; T12b |
+| Channels between slices | at most 12 um | 12 um, checked by the floorplan rules on every placed top | T2 on, `ddae2b6` (CI) |
+| SLVT share | at most 35% of cells | slice 20.7% of 33,581 cells routed; top 14.6% of 65,176 cells routed | S14, `6429722`; T15b, `ddae2b6` |
 | Slice size | about 24,000 cells (plan) | 31,429 cells at synthesis, 8 table entries (31,715 at freeze) | S14, `6429722` |
-| Top size | about 17,000 cells (plan) | 48,225 own cells at synthesis (C2); the return port registers added 2,506 (45,688 in T3) | C2, `6429722` |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | not yet measured on the current RTL. Earlier RTL: SS 591.5 and 89.0 ps, TT 491.6 and 82.1 ps, FF 439.1 and 77.1 ps (T13g with S12); SS 597.9 and 97.0 ps, insertion missed (T14) | T13g, `bd1b477`; T14, `4545ea3` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top 1.59% on VDD, 1.53% on VSS at 507.3 mW from a 43.2 um bump array (earlier RTL) | S14, `6429722`; T13c |
-| DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top clean beyond the deck's stock markers, 0 router markers, 392 of 1,960 windows, the command's sample (earlier RTL) | S14, `6429722`; T14 |
-| Top global route | no overflow before detailed routing | not yet run on the current RTL. Earlier RTL: 0 (79 in T4, in the south slices' pin tiles) | T5 to T14 |
-| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | not yet finished on the current RTL (E5: 174 cells added, none moved; its patch route stopped once, see open items). Earlier RTL: 165 added, 0 moved, SIGNOFF PASS (setup +21.1 ps, hold +4.3 ps); sketch loop +119.9 ps at SS (base +237.1 ps against the 100 ps allowance) | E5, `6429722`; E2, `a2ef93e` |
-| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | not yet run on the current RTL. Earlier RTL: 23 added, 0 moved; slew 440.6 ps against 320 ps on the read bit's wires (E3), 464.5 ps with x8 pin buffers (E3b) | E3, `c90579a`; E3b, `0ec197c` |
+| Top size | about 17,000 cells (plan) | 48,225 own cells at synthesis; the return port registers added 2,506 (45,688 in T3) | T15, `6429722` |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 632.9 ps (missed) and 96.0 ps, TT 523.9 and 91.0 ps, FF 466.1 and 90.0 ps | T15b, `ddae2b6` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top passes the sign-off run's IR check (figure with the finished run) | S14, `6429722`; T15b, `ddae2b6` |
+| DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top 0 router markers; the sign-off run's DRC was still running | S14, `6429722`; T15b, `ddae2b6` |
+| Top global route | no overflow before detailed routing | 0 | T15, `6429722` |
+| Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 174 added, 0 moved, SIGNOFF PASS (setup +25.0 ps at SS, hold +10.2 ps at FF, IR 0.72%); supply grid equal to the base's (32,432 shapes); sketch loop +116.9 ps at SS (base +271.9 ps against the 100 ps allowance) | E5, `2477507` |
+| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | 26 cells added, 0 moved, routed with no marker; in its sign-off run | E6, `ddae2b6` |
 
 ## Using the repository
 
@@ -148,28 +128,25 @@ where the dispatch queue's assertion must fire.
 
 ## Open items
 
-- Build C2 is not finished: its top's route (T15) and the late change were
-  still running when this was written, and its top's sign-off run and own
-  checks, the late change's top and both late-change sign-off runs have not
-  run. `make signoff` in the same folder goes on where it stopped (*Clean
-  build C2*). The slice checks of its route phase were stopped after the scan
-  shift of S14 passed (4 chains, 6,041 flops).
-- The top of the current RTL has not been routed or signed off, and neither
-  has the late change's top. The flow's changes for T14's misses (output hold
-  margin sign, tap balance, branch delay chain flavour) have run only in a
-  trial with placement parasitics.
-- The late-change slice E5 stopped on a pin without an access point
-  (DRT-1231) in its patch route. The first retry left 1,278 markers that its
-  iterations never worked on. The retry now takes up the patch's own nets as
-  well (`eaeade4`), but its first iteration read the same 12,151 markers as
-  before, and it had not ended when this was written, so the stop is not
-  mended.
-- The top's detailed route peaked at 42.9 GiB of the machine's 47 GiB in C1
-  (its stubborn-tiles pass). `make signoff` takes over nine hours on this
-  machine against the five aimed at; the two top routes are most of it.
+- The flat clock insertion at SS is 632.9 ps against 595 ps (T15b). The
+  slices' clock pins are reached about 20 ps later than in the layouts of the
+  earlier RTL and S14's latest register is 22 ps later behind its pin, and a
+  flavour swap of the latest slice's branch, already the fastest, cannot take
+  back 38 ps. Mending it needs a new slice tree or top trunk and a new layout.
+- Flat setup at SS misses by 0.7 ps on `u_return_xbar.gen_engine[14].port_data_q[26]_reg`
+  and 0.1 ps on `u_engine_credit.credit_q[0]_reg` (T15b). The swap stages time
+  the top's inputs 15 ps tighter than its own mean arrival, and flat timing
+  reads these two paths more than that later.
+- The C2 build ran in steps started by hand from the phases' commands, after
+  flow fixes landed part way: `make signoff` from a clean checkout has not
+  yet run start to end on the current commit. The top's detailed route peaked
+  at 41.8 GB of the machine's 47 GB, and the top's sign-off run, started
+  beside the late change's top route, was ended by the kernel for memory; the
+  phases keep them apart.
 - A route of only the changed nets of a patch cut the top's patch stage from
   6,330 s to about 1,500 s in a trial, but left markers that only a
-  whole-design check shows; it is not in the flow.
+  whole-design check shows; it is not in the flow. The slice's patch stage
+  routes the whole slice again (E5).
 - A patch route that removes cells crashed the router while it wrote back
   its access points (run T13d), so the clock balance uses flavour swaps.
 - The testbench accepts either gen for the up to 17 entries a port may have
