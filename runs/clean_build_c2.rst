@@ -369,3 +369,25 @@ route. At 399 s, when the route's first iteration reached 24 GB, the kernel
 ended the sign-off run for memory (it had been given the higher OOM score,
 so that the route would survive). By then it had passed ``slack`` (30 of 30
 items) and 13 other check groups.
+
+The late-change top E6
+----------------------
+
+E6 is the late change patched onto T15b with E5's views (``make eco-top``,
+seven threads). The patch stage added 26 cells and moved none, routed 42
+nets again with the base's wires kept, and ended with no marker after four
+iterations (822, 275, 259, 0 markers) in 6,109 s at 32.4 GB peak:
+
+.. code-block:: text
+
+   Patch: 26 cells added, 0 removed, 0 moved, 0 resized, 42 nets to route again
+   Final: 0 signal nets without a wire, 0 router markers
+   worst slack max -137.3        (flow constraints, scan_out in func)
+   worst slack min 5.3
+
+Its first sign-off run read the pending list before the earlier RTL's row
+for its electrical check was removed, and that check now passes, so the run
+failed on the row alone (``fail pending/*: nothing fails under the pending
+row dispatcher_eco:electrical: remove the row``). The row was removed and
+the run started again. Its frozen check passed in both runs (9 of 9 items,
+with the placement of every base cell and the supply layers V7 to M9).

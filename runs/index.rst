@@ -547,6 +547,15 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers
      - flat insertion 632.9 ps, skew 96.0 ps at SS
+   * - E6
+     - top, late change
+     - patch stage on T15b (26 cells added, 0 removed, 0 moved, 42 nets routed again, kept wires), final, GDS; sign-off run: see *Clean build C2*
+     - -137.3 (flow constraints, scan_out in func)
+     - n/a
+     - +5.3 (flow)
+     - 0
+     - 0 router markers
+     - patch stage 6,109 s, 32.4 GB peak, beside the top's sign-off runs
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
