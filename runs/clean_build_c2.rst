@@ -370,6 +370,48 @@ ended the sign-off run for memory (it had been given the higher OOM score,
 so that the route would survive). By then it had passed ``slack`` (30 of 30
 items) and 13 other check groups.
 
+The third sign-off run on T15b, at three jobs beside E6's, gave SIGNOFF PASS
+in 8,350 s, most of it in the deck's 392 windows:
+
+.. code-block:: text
+
+   figures: ... synth_cells=48217 die_area_um2=1.917e+05 cell_area_um2=11030 power_mw=511.19
+            setup_slack_ns=0.01196 hold_slack_ns=0.004808 timed_endpoints=44302
+   SIGNOFF PASS dispatcher: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its report also gives IR 1.60% (11.2 mV) of the top's 2%, port-register skew
+39.9 ps, clock skew 67.5 ps, clock pin slew 52.9 ps, all mutants killed, and
+no deck error beyond the stock markers. The route phase's own checks of the
+top (``top-checks``) ended with status 2 on the old chain trace above;
+rules-final was run again after ``e41f10d`` and passes, and the scan shift of
+the top passes:
+
+.. code-block:: text
+
+   scan-shift: PASS, 37 chains of 84 to 2298 flops (57603 in all, 9 inverting) shifted 4612 cycles as traced
+
+.. list-table:: The top before and after the second swap stage
+   :header-rows: 1
+
+   * - Run
+     - Sign-off setup at SS (ps)
+     - Sign-off hold at FF (ps)
+     - Flat setup at SS (ps)
+     - Flat hold at FF (ps)
+     - Flat insertion at SS (ps)
+   * - T15
+     - -11.0 (8 endpoints)
+     - passed
+     - -23.7 (20 endpoints)
+     - +0.8
+     - 632.9
+   * - T15b
+     - +12.0
+     - +4.8
+     - -0.7 (2 endpoints)
+     - +0.8
+     - 632.9
+
 The late-change top E6
 ----------------------
 

@@ -541,12 +541,12 @@ detailed routing, and the table says so.
    * - T15b
      - top
      - T15 with the second swap stage of ``ddae2b6`` (2 cells slower for hold, 157 faster for setup), final, GDS
-     - sign-off: see *Clean build C2*; flat func -0.7
-     - flat -0.9
-     - flat +0.8 (FF)
+     - +12.0 (func, sign-off, SIGNOFF PASS); flat func -0.7
+     - 0 (sign-off); flat -0.9
+     - +4.8 (FF, sign-off); flat +0.8 (FF)
      - 0
      - 0 router markers
-     - flat insertion 632.9 ps, skew 96.0 ps at SS
+     - IR 1.60%; SLVT 14.6% of 65,176 cells; flat insertion 632.9 ps, skew 96.0 ps at SS
    * - E6
      - top, late change
      - patch stage on T15b (26 cells added, 0 removed, 0 moved, 42 nets routed again, kept wires), final, GDS; sign-off run: see *Clean build C2*

@@ -22,14 +22,14 @@ are left out.
 
 **The design is not signed off.** The second clean build, C2 (record *Clean
 build C2*), has built both levels and the late change from the current RTL
-(commit `83045ec` and the flow up to `ddae2b6`). The slice S14 and the
-late-change slice E5 each give SIGNOFF PASS. On the top T15b the project's
-flat checks miss two targets: the clock insertion is 632.9 ps at SS against
-595 ps, and flat setup misses by 0.7 ps on two engine return inputs. The top's
-sign-off run on T15b had passed every check group but DRC and mutants when
-this was written, the late change's top E6 (26 cells added, none moved, routed
-with no marker) was in its own sign-off run, and `make signoff` has not yet
-run start to end on the current commit (see open items).
+(commit `83045ec` and the flow up to `ddae2b6`). The slice S14, the
+late-change slice E5 and the top T15b each give SIGNOFF PASS. The project's
+own flat checks miss two targets on the top: the clock insertion is 632.9 ps
+at SS against 595 ps, and flat setup misses by 0.7 ps on two engine return and
+credit inputs. The late change's top E6 (26 cells added, none moved, routed
+with no marker) was in its sign-off run when this was written, which had
+passed every check group but DRC, routing, IR and mutants. `make signoff` has
+not yet run start to end on the current commit (see open items).
 
 Scripts of ECOs and metal changes that the current flow no longer needs stay
 in `flow/scripts/`, outside the build and CI: `patch_chain_end.tcl` mended
@@ -53,7 +53,7 @@ whose records are in `runs/`. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 900 MHz (1.111 ns) | +24.6 ps setup at SS, +9.6 ps hold at FF, routed and extracted by the sign-off run (SIGNOFF PASS) | S14, `6429722` |
-| Core clock, top | 900 MHz (1.111 ns) | every setup and hold item of the sign-off run passes (30 of 30; its DRC was still running); flat over both levels -0.7 ps setup at SS (2 endpoints, -0.9 ps in all) and +0.8 ps hold at FF | T15b, `ddae2b6` |
+| Core clock, top | 900 MHz (1.111 ns) | +12.0 ps setup at SS, +4.8 ps hold at FF by the sign-off run (SIGNOFF PASS); flat over both levels -0.7 ps setup at SS (2 endpoints, -0.9 ps in all) and +0.8 ps hold at FF | T15b, `ddae2b6` |
 | Throughput per port | at least 600 M descriptors/s, engines chosen uniformly over the sixteen | 706.3 M/s on the slowest port, engines chosen uniformly; with every flow on eight engines the reference model gives 558 M/s (0.62 a cycle), below the target, not measured by a bench run | bench `workload` in S14's sign-off run, `6429722` |
 | Ingress to engine dispatch, uncontended | at most 10 cycles | 10 cycles | bench `burst`, `workload`, `6429722` |
 | Slice utilization | 52% | 51.9% placed, 55.3% routed with the tree, repair and swaps | S14, `6429722` |
@@ -62,8 +62,8 @@ whose records are in `runs/`. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 | Slice size | about 24,000 cells (plan) | 31,429 cells at synthesis, 8 table entries (31,715 at freeze) | S14, `6429722` |
 | Top size | about 17,000 cells (plan) | 48,225 own cells at synthesis; the return port registers added 2,506 (45,688 in T3) | T15, `6429722` |
 | Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 632.9 ps (missed) and 96.0 ps, TT 523.9 and 91.0 ps, FF 466.1 and 90.0 ps | T15b, `ddae2b6` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top passes the sign-off run's IR check (figure with the finished run) | S14, `6429722`; T15b, `ddae2b6` |
-| DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top 0 router markers; the sign-off run's DRC was still running | S14, `6429722`; T15b, `ddae2b6` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top 1.60% (11.2 mV) at 511.2 mW from a 43.2 um bump array | S14, `6429722`; T15b, `ddae2b6` |
+| DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top clean beyond the deck's stock markers, 0 router markers, 392 of 1,960 windows, the command's sample | S14, `6429722`; T15b, `ddae2b6` |
 | Top global route | no overflow before detailed routing | 0 | T15, `6429722` |
 | Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 174 added, 0 moved, SIGNOFF PASS (setup +25.0 ps at SS, hold +10.2 ps at FF, IR 0.72%); supply grid equal to the base's (32,432 shapes); sketch loop +116.9 ps at SS (base +271.9 ps against the 100 ps allowance) | E5, `2477507` |
 | Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | 26 cells added, 0 moved, routed with no marker; in its sign-off run | E6, `ddae2b6` |
