@@ -99,8 +99,8 @@ $(TEST_RUNS): test-%:
 # patched onto the base's routed databases, and the sign-off command and the project's own checks run
 # on both revisions. The steps of one phase run side by side, each with its log, exit status and wall
 # time in build/signoff_run/. The base's top is signed off before the late change is patched onto it.
-# The phases keep the large routes apart, because the top's detailed route peaks at about 39 GB and its
-# patch route at about 34 GB of the machine's 48 GB. Every step runs, and
+# The phases keep the large routes apart, because the top's detailed route peaks at about 42 GB and its
+# patch route at about 33 GB of the machine's 48 GB. Every step runs, and
 # the target fails at the end if any step failed. Thread counts are fixed, so that a rebuild repeats.
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_RUN_FLAGS ?= --record
