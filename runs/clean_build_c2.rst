@@ -433,3 +433,23 @@ failed on the row alone (``fail pending/*: nothing fails under the pending
 row dispatcher_eco:electrical: remove the row``). The row was removed and
 the run started again. Its frozen check passed in both runs (9 of 9 items,
 with the placement of every base cell and the supply layers V7 to M9).
+
+The run at ten jobs, once T15b's had ended, failed on one routing item alone:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2672 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: clknet_0_clock_registers_spine0110_1
+           and clock_trunk_2_net at 230.575 168.696 um
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: ... synth_cells=48321 cell_area_um2=11033 power_mw=511.51 setup_slack_ns=0.01306 hold_slack_ns=0.005274
+   SIGNOFF FAIL dispatcher_eco (not signed off): 29 passed; failed: routing; not applicable: antenna, rebuilt, faults, record
+
+The two nets are the top's clock trunk and a register spine net. The patch
+did not change them, so the router must have laid them again around the new
+cells, and its own count was 0. The violation stands in the pending list. A
+repair route of the two nets on E6's database and a new sign-off run have not
+been made. The own checks of the revision pass but for the insertion: flat
+setup +0.7 ps at SS and hold +0.8 ps at FF, flat insertion 633.1 ps at SS (TT
+524.1 ps, FF 466.3 ps), and the scan shift of the late-change top (37 chains,
+57,611 flops).

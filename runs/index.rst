@@ -549,13 +549,13 @@ detailed routing, and the table says so.
      - IR 1.60%; SLVT 14.6% of 65,176 cells; flat insertion 632.9 ps, skew 96.0 ps at SS
    * - E6
      - top, late change
-     - patch stage on T15b (26 cells added, 0 removed, 0 moved, 42 nets routed again, kept wires), final, GDS; sign-off run: see *Clean build C2*
-     - -137.3 (flow constraints, scan_out in func)
-     - n/a
-     - +5.3 (flow)
+     - patch stage on T15b (26 cells added, 0 removed, 0 moved, 42 nets routed again, kept wires), final, GDS, sign-off run SIGNOFF FAIL on one M4 spacing violation between two clock nets (routing)
+     - +13.1 (func, sign-off); flat func +0.7
+     - 0 (sign-off)
+     - +5.3 (FF, sign-off); flat +0.8 (FF)
      - 0
-     - 0 router markers
-     - patch stage 6,109 s, 32.4 GB peak, beside the top's sign-off runs
+     - 0 router markers; 1 spacing violation in sign-off
+     - patch stage 6,109 s, 32.4 GB peak; flat insertion 633.1 ps, skew 96.0 ps at SS
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),

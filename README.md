@@ -27,9 +27,10 @@ late-change slice E5 and the top T15b each give SIGNOFF PASS. The project's
 own flat checks miss two targets on the top: the clock insertion is 632.9 ps
 at SS against 595 ps, and flat setup misses by 0.7 ps on two engine return and
 credit inputs. The late change's top E6 (26 cells added, none moved, routed
-with no marker) was in its sign-off run when this was written, which had
-passed every check group but DRC, routing, IR and mutants. `make signoff` has
-not yet run start to end on the current commit (see open items).
+with no marker) passes every sign-off check but one: its routing check finds
+one M4 spacing violation between two clock nets that the patch route laid,
+which the router itself did not report. `make signoff` has not yet run start
+to end on the current commit (see open items).
 
 Scripts of ECOs and metal changes that the current flow no longer needs stay
 in `flow/scripts/`, outside the build and CI: `patch_chain_end.tcl` mended
@@ -66,7 +67,7 @@ whose records are in `runs/`. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 | DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top clean beyond the deck's stock markers, 0 router markers, 392 of 1,960 windows, the command's sample | S14, `6429722`; T15b, `ddae2b6` |
 | Top global route | no overflow before detailed routing | 0 | T15, `6429722` |
 | Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 174 added, 0 moved, SIGNOFF PASS (setup +25.0 ps at SS, hold +10.2 ps at FF, IR 0.72%); supply grid equal to the base's (32,432 shapes); sketch loop +116.9 ps at SS (base +271.9 ps against the 100 ps allowance) | E5, `2477507` |
-| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | 26 cells added, 0 moved, routed with no marker; in its sign-off run | E6, `ddae2b6` |
+| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | 26 added, 0 moved; sign-off FAIL on one M4 spacing violation between `clknet_0_clock_registers_spine0110_1` and `clock_trunk_2_net` (routing check), every other check passes (setup +13.1 ps at SS, hold +5.3 ps at FF, frozen placement, layers V7 to M9 and clock tree); flat setup +0.7 ps and hold +0.8 ps; flat insertion 633.1 ps at SS, missed as in the base | E6, `ddae2b6` |
 
 ## Using the repository
 
@@ -137,6 +138,12 @@ where the dispatch queue's assertion must fire.
   and 0.1 ps on `u_engine_credit.credit_q[0]_reg` (T15b). The swap stages time
   the top's inputs 15 ps tighter than its own mean arrival, and flat timing
   reads these two paths more than that later.
+- The late change's top E6 fails the sign-off routing check on one M4
+  spacing violation at (230.575, 168.696) um between
+  `clknet_0_clock_registers_spine0110_1` and `clock_trunk_2_net`. The patch
+  route reported no marker, and the command holds nets with a non-default
+  rule to the LEF's spacing. It needs a repair route of those two nets on
+  E6's database and a new sign-off run.
 - The C2 build ran in steps started by hand from the phases' commands, after
   flow fixes landed part way: `make signoff` from a clean checkout has not
   yet run start to end on the current commit. The top's detailed route peaked
