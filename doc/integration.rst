@@ -60,7 +60,8 @@ same 5% OCV to the slice as to its own cells.
 The top is signed off with these views and with a flat check, which reads
 the netlists and parasitics of both levels and times setup and hold at SS and
 FF and insertion and skew at SS, TT and FF. It can read a boundary path worse
-than the views do, as the hold misses under Known misses show.
+than the views do: in run T16, hold at FF is +3.3 ps flat against +8.0 ps
+with the views.
 
 Clocks
 ======
@@ -73,7 +74,8 @@ Clock      func                shift               Uncertainty (setup, hold)
 =========  ==================  ==================  =============================
 
 ``pclk`` is asynchronous to ``clk``. Signals cross between them only in the
-APB handshake and in the core reset's synchronizer on ``pclk``. The handshake
+APB handshake, in the core reset's synchronizer on ``pclk`` and in the APB
+reset's synchronizer on ``clk``, which drives the cold reset. The handshake
 holds its data stable until the other side has synchronized, and the
 constraints bound each direction to one core period with no hold check.
 Both clocks enter on the west edge, and ``clk`` is the first pin from the
@@ -86,17 +88,19 @@ top balances its registers to the slice registers' arrival, not to the slice
 clock pins (*Elephant-flow dispatcher: design specification*, section
 Clocking). No insertion figure is given for ``pclk``.
 
-+----------------------------+--------+-------+-----------+-----------+
-| Figure (run T13g with S12) | Target | SS    | TT        | FF        |
-+============================+========+=======+===========+===========+
-| Flat insertion (ps)        | 595    | 591.5 | 491.6     | 439.1     |
-+----------------------------+--------+-------+-----------+-----------+
-| Flat skew (ps)             | 100    | 89.0  | 82.1      | 77.1      |
-+----------------------------+--------+-------+-----------+-----------+
-| Port-register skew (ps)    | 55.6   | 50.9  | not given | not given |
-+----------------------------+--------+-------+-----------+-----------+
-| Clock pin slew (ps)        | 60     | 49.4 at the worst corner      |
-+----------------------------+--------+-------------------------------+
++----------------------------+--------+-------+-------+-------+
+| Figure (run T16 with S14)  | Target | SS    | TT    | FF    |
++============================+========+=======+=======+=======+
+| Flat insertion (ps)        | 595    | 551.8 | 443.0 | 384.4 |
++----------------------------+--------+-------+-------+-------+
+| Flat skew (ps)             | 100    | 89.1  | 66.4  | 58.0  |
++----------------------------+--------+-------+-------+-------+
+| Port-register skew (ps)    | 55.6   | 35.2  | 27.8  | 27.3  |
++----------------------------+--------+-------+-------+-------+
+| Clock pin slew (ps)        | 60     | 59.7 at TT, the       |
+|                            |        | corner that sign-off  |
+|                            |        | checks                |
++----------------------------+--------+-----------------------+
 
 Resets and test
 ===============
@@ -125,8 +129,8 @@ The block is full scan with 37 chains. Bits 4p+3 to 4p of ``scan_in`` and
 chains, all on ``clk``, and bit 36 is the top's ``pclk`` chain. Both clocks
 shift at 10 ns with ``scan_en`` high. ``test_mode`` is held high for the whole
 scan test and bypasses the reset synchronizers and the slice's boundary
-reset registers. The chains of run T13g hold 84 to 2,297 flops, 57,592 in
-all, and four of them invert end to end. In the late-change revision one
+reset registers. The chains of run T16 hold 84 to 2,298 flops, 57,603 in
+all, and nine of them invert end to end. In the late-change revision one
 chain of each slice is one flop longer.
 
 Port timing
@@ -136,7 +140,7 @@ Each budget is the external delay, counted from the mean clock arrival at the
 block's registers of the port's clock, and applies to both directions of the
 interface. The chip's own registers are thus assumed to be clocked at the same
 moment as the block's port registers, not at the ``clk`` pin. Their mean
-arrival was 595.4 ps at SS, 471.4 ps at TT and 406.4 ps at FF in run T13g. Minimum
+arrival is 555.7 ps at SS, 436.2 ps at TT and 372.1 ps at FF in run T16. Minimum
 delays are zero. Every input, clocks included, is assumed driven by a
 ``BUFx2_ASAP7_75t_R``, and every port carries a load of 10 fF.
 
@@ -189,8 +193,8 @@ the levels:
 ==================  ======================  ============  ====================
 Figure              Value                   Limit         Run
 ==================  ======================  ============  ====================
-Top static drop     1.59% VDD, 1.53% VSS    2% (14 mV)    T13g, at 507.3 mW
-Slice static drop   0.73% (5.1 mV)          1% (7 mV)     S12, at 59.8 mW
+Top static drop     1.60% VDD, 1.54% VSS    2% (14 mV)    T16, at 511.2 mW
+Slice static drop   0.72% (5.0 mV)          1% (7 mV)     S14, at 60.3 mW
 Macro power         3 mW each (144 mW)                    assumed
 ==================  ======================  ============  ====================
 
@@ -229,30 +233,26 @@ dispatcher: design specification*, section Behaviour of the late-change
 revision). The ``ID`` register reads 0x4C424401 in both revisions.
 
 The revision keeps the macros, the pins and their order, the outline, the
-clock tree and the power grid of the base. Its slice (run E2) adds 165 cells
-and moves none, its new flop joins an existing clock leaf and scan chain, and
-it passes sign-off at the base's targets (setup +21.1 ps at SS, hold +4.3 ps
-at FF). The change takes 117 ps of the sketch loop's slack, which leaves
-+119.9 ps at SS (base +237.1 ps). The top gains only the read bit's gates, a
-buffer at each slice pin, a second one halfway on the runs of over 250 um,
-and a mux tree in the spine (26 cells).
+clock tree and the power grid of the base. Its slice (run E5, on S14) adds
+174 cells, removes one and moves none, its new flop joins an existing clock
+leaf and scan chain, and it passes sign-off at the base's targets (setup
++25.0 ps at SS, hold +10.2 ps at FF). The change takes 155 ps of the sketch
+loop's slack, which leaves +116.9 ps at SS (S14 +271.9 ps). The top gains
+only the read bit's gates, a buffer at each slice pin, a second one halfway
+on the runs of over 250 um, and a mux tree in the spine (26 cells).
 
 Known misses
 ============
 
-The base is signed off stage by stage: the slice on run S12 and the top on
-run T13g each give SIGNOFF PASS, and the flat checks, the floorplan rules and
-the scan shift of all 37 chains pass on them. Flat setup at SS (+0.3 ps) and
-flat hold at FF (+1.9 ps) leave little margin, and were read on the flow's
-own extraction. The first ``make signoff`` from a clean checkout (build C1)
-repeats the slice exactly, but its top (run T14) misses flat insertion
-(597.9 ps at SS), flat setup (-2.2 ps at SS) and flat hold (-5.3 ps at FF),
-and its sign-off run fails the port registers' clock skew (61.7 ps at SS
-against 55.6 ps). So the design as a whole is not signed off, and the port
-timing above holds for T13g, not for T14.
+The base passes sign-off at both levels (slice S14, top T16), and the flat
+checks, the floorplan rules and the scan shift of all 37 chains pass on them.
+The thinnest margins are the clock pin slew (59.7 ps against 60 ps) and flat
+hold at FF (+3.3 ps).
 
-The late-change top is not signed off. Its first build (run E3) failed the
-slew limit on the read bit's long wires (440.6 ps against 320 ps) and flat
-setup on the same path (-93.7 ps at SS), and the next (run E3b) still left
-464.5 ps of slew at one mux gate. The script now repeats those wires, and no
-top built with it has been signed off yet.
+The late-change revision is not signed off as a whole. Its slice E5 passes
+sign-off, but the late change has not yet been laid onto T16. Its last top,
+E6R on the earlier top T15b, passes sign-off and misses the flat insertion as
+T15b does (633.1 ps at SS against 595 ps).
+
+``make signoff`` has not yet run start to end on the current commit: these
+layouts were built by its phases' steps, started one by one.
