@@ -51,6 +51,20 @@ for {set slice 0} {$slice < 8} {incr slice} {
   lappend spares $spare
 }
 
+# Spare clear inputs, one buffer at each slice pin
+# In the base the slice leaves status_spare_clear unread, so its view has no pin load and the top's
+# repair sized the drivers for the wire alone. The late change makes it a 13.3 fF input, and run E7
+# then read 341 ps of slew at slice 3's pin, over the 320 ps limit, at the end of 92 um from an INVx2.
+for {set slice 0} {$slice < 8} {incr slice} {
+  set iterm [[$block findInst u_slice$slice] findITerm status_spare_clear]
+  set net [$iterm getNet]
+  $iterm disconnect
+  set clear [gate BUFx4f_ASAP7_75t_R clear$slice [list A $net]]
+  $iterm connect $clear
+  set pin [$iterm getBBox]
+  place_at clear$slice [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+}
+
 # Slice select, three levels of AND-OR pairs
 set level $spares
 foreach bit {3 4 5} {
