@@ -238,21 +238,21 @@ clock tree and the power grid of the base. Its slice (run E5, on S14) adds
 leaf and scan chain, and it passes sign-off at the base's targets (setup
 +25.0 ps at SS, hold +10.2 ps at FF). The change takes 155 ps of the sketch
 loop's slack, which leaves +116.9 ps at SS (S14 +271.9 ps). The top gains
-only the read bit's gates, a buffer at each slice pin, a second one halfway
-on the runs of over 250 um, and a mux tree in the spine (26 cells).
+only the read bit's gates, a buffer at each slice pin of both spare signals,
+a second one halfway on the spare bit's runs of over 250 um, and a mux tree
+in the spine (34 cells, run E7b). In the revision's slice view
+``status_spare_clear`` is a 13.3 fF input, where the base's view gives it no
+load.
 
 Known misses
 ============
 
-The base passes sign-off at both levels (slice S14, top T16), and the flat
-checks, the floorplan rules and the scan shift of all 37 chains pass on them.
-The thinnest margins are the clock pin slew (59.7 ps against 60 ps) and flat
-hold at FF (+3.3 ps).
+Both revisions give SIGNOFF PASS: the base with slice S14 and top T16, and
+the late-change revision with slice E5 and top E7b. Flat timing, insertion and
+the scan shift of all 37 chains pass on both tops, and the floorplan rules on
+S14 and T16. The thinnest margins are the clock pin slew (59.7 ps against
+60 ps) and flat hold at FF (+3.3 ps).
 
-The late-change revision is not signed off as a whole. Its slice E5 passes
-sign-off, but the late change has not yet been laid onto T16. Its last top,
-E6R on the earlier top T15b, passes sign-off and misses the flat insertion as
-T15b does (633.1 ps at SS against 595 ps).
-
-``make signoff`` has not yet run start to end on the current commit: these
-layouts were built by its phases' steps, started one by one.
+These layouts were built by the steps of ``make signoff``, started one by one
+while flow fixes landed. ``make signoff`` has not yet run start to end on the
+current commit, so the block is not yet signed off.

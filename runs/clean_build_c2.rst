@@ -722,4 +722,136 @@ margin of the run. The scan shift of the top passed:
 
    scan-shift: PASS, 37 chains of 84 to 2298 flops (57603 in all, 9 inverting) shifted 4612 cycles as traced
 
-The late change has not been applied to T16.
+E7: the late change on T16
+--------------------------
+
+E7 is the late change patched onto T16 with E5's views (``make eco-top``,
+seven threads), with no wire move listed for the repair stage. The patch
+route kept the base's wires and ended with no marker after four iterations
+in 6,170 s at 38.0 GB peak:
+
+.. code-block:: text
+
+   Patch: 26 cells added, 0 removed, 0 moved, 0 resized, 42 nets to route again
+   [INFO DRT-0199]   Number of violations = 736.           iterations 0 to 3: 736, 260, 259, 0
+   Repair: 0 wire edits from eco/repair_top.tcl
+   Final: 0 signal nets without a wire, 0 router markers
+
+Its flat checks (``make eco-flat``) pass, with the insertion of T16 (so the
+flat insertion miss of E6R came from T15b's clock, not from the change):
+
+.. code-block:: text
+
+   FLAT_TIMING PASS mode=func corner=slow setup=22.7 hold=17.9 tns=0.0
+   FLAT_TIMING PASS mode=func corner=fast setup=190.4 hold=3.3 tns=0.0
+   CLOCK_INSERTION PASS corner=slow clock=clk max=552.0 min=462.8 skew=89.2
+   CLOCK_INSERTION PASS corner=typ clock=clk max=443.2 min=376.7 skew=66.5
+   CLOCK_INSERTION PASS corner=fast clock=clk max=384.6 min=326.5 skew=58.1
+
+The sign-off run (ten jobs) failed the electrical check on one slice input:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 438 s
+           fail slew/func/SS: 1 pins over; worst u_slice3/status_spare_clear 0.341 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_slice3/status_spare_clear 0.341 ns (at most 0.32)
+
+The base slice leaves ``status_spare_clear`` unread, so T16 was built on a
+view in which that pin has no load (0 fF), and the top's repair sized its
+drivers for the wire alone. In E5's view the pin is a 13.3 fF input. Slice 3's
+pin is 92 um from its INVx2 driver, at the end of the longest of the eight
+runs. Every other check up to then passed (frozen 9 of 9, slack 30 of 30,
+clocks, IR, LVS, mutants). The run was stopped before its routing and deck
+checks ended, once the patch of E7b had started, because the two together
+left less than 6 GB of memory free. The scan shift of E7 was stopped too.
+
+E7b: a buffer at each clear pin
+-------------------------------
+
+``eco/patch_top.tcl`` now puts a BUFx4f at each slice's
+``status_spare_clear`` pin, as it does for the spare bit, so that the pin's
+load hangs on a short wire and the base's driver sees only the buffer's input.
+Timed on E7's extraction with the pin's load taken off (0.6 fF in place of
+13.3 fF), slice 3's wire alone gives 220 ps, and the other seven 25 to 145 ps.
+E7b (``baac785``, seven threads) added 34 cells and routed 58 nets again,
+with no marker after four iterations (893, 263, 257, 0) in 5,255 s at 38.2 GB
+peak. Each buffer was legalised within 4 um of its pin.
+
+.. code-block:: text
+
+   Patch: 34 cells added, 0 removed, 0 moved, 0 resized, 58 nets to route again
+   Repair: 0 wire edits from eco/repair_top.tcl
+   Final: 0 signal nets without a wire, 0 router markers
+
+Its sign-off run (ten jobs, beside the flat checks and the scan shift) passed
+in 2,884 s:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 243 s
+   PASS  electrical   13 of 13 items passed, 364 s
+   PASS  slack        30 of 30 items passed, 375 s
+   PASS  ir           2 of 2 items passed, 1218 s
+   PASS  routing      6 of 6 items passed, 2227 s
+   PASS  drc          3 of 3 items passed, 2870 s
+   figures: ... power_mw=511.52 period_ns=1.111 setup_slack_ns=0.021254 hold_slack_ns=0.008173 timed_endpoints=44318 ...
+   SIGNOFF PASS dispatcher_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its report gives an IR drop of 1.60% (11.2 mV), port skew 35.1 ps, clock
+skew 55.0 ps, clock slew 59.7 ps against 60 ps, 34 cells added and none
+moved, and mutants 96.7% of all and 90% of the control ones (the two control
+survivors are those of the base's record *Bench mutants*). The revision's own
+checks:
+
+.. code-block:: text
+
+   FLAT_TIMING PASS mode=func corner=slow setup=23.8 hold=17.9 tns=0.0
+   FLAT_TIMING PASS mode=shift corner=slow setup=4329.7 hold=17.9 tns=0.0
+   FLAT_TIMING PASS mode=func corner=fast setup=190.3 hold=3.3 tns=0.0
+   FLAT_TIMING PASS mode=shift corner=fast setup=4547.9 hold=3.3 tns=0.0
+   CLOCK_INSERTION PASS corner=slow clock=clk max=552.0 min=462.8 skew=89.2
+   CLOCK_INSERTION PASS corner=typ clock=clk max=443.2 min=376.7 skew=66.5
+   CLOCK_INSERTION PASS corner=fast clock=clk max=384.6 min=326.5 skew=58.1
+   scan-shift: PASS, 37 chains of 84 to 2298 flops (57611 in all, 17 inverting) shifted 4612 cycles as traced
+
+The checks of the late-change slice E5, run again in this session
+(``eco-bench``, ``eco-reset-x``, ``eco-scan-shift-slice``, ``sketch-loop``,
+``eco-count``, ``eco-grid`` and their failing copies), all pass:
+
+.. code-block:: text
+
+   reset-x: PASS, 601 clk and 66 pclk cycles without X or Z, ID read 4c424401, descriptor returned by engine 0
+   scan-shift: PASS, 4 chains of 1510 to 1511 flops (6042 in all, 2 inverting) shifted 3038 cycles as traced
+   SKETCH_LOOP PASS slack=271.9 allowance=100
+   SKETCH_LOOP PASS slack=116.9 allowance=0
+   ECO_COUNT PASS added_or_moved=174 limit=300
+   ECO_COUNT FAIL added_or_moved=174 limit=10          (failing copy, expected)
+   SUPPLY_GRID PASS nets=2 (VDD VSS) shapes=32432
+   SUPPLY_GRID FAIL differences=1 first: VDD: wire M5 STRIPE ... missing from the ECO database   (failing copy, expected)
+
+The saturation run passes on the patched RTL and fails on the base RTL with
+the bench patch alone, as it must.
+
+.. list-table:: The late-change top on T15b and on T16
+   :header-rows: 1
+
+   * - Run
+     - Cells added
+     - Sign-off
+     - Flat setup, hold (ps)
+     - Flat insertion at SS (ps)
+   * - E6R (T15b)
+     - 26
+     - PASS after one wire moved
+     - +0.7, +0.8
+     - 633.1, missed
+   * - E7 (T16)
+     - 26
+     - electrical fails (slew 341 ps)
+     - +22.7, +3.3
+     - 552.0
+   * - E7b (T16)
+     - 34
+     - PASS
+     - +23.8, +3.3
+     - 552.0

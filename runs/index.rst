@@ -574,9 +574,27 @@ detailed routing, and the table says so.
      - 0
      - 0 router markers; no routing or deck error in sign-off
      - route 7,469 s, 41.9 GB peak; IR 1.60%; SLVT 15.5% of 65,124 cells; flat insertion 551.8 ps, skew 89.1 ps at SS
+   * - E7
+     - top, late change
+     - patch stage on T16 (26 cells added, 0 removed, 0 moved, 42 nets routed again, kept wires), repair stage with no move, final, GDS; sign-off run stopped after its electrical check failed on the slew at slice 3's ``status_spare_clear`` (341 ps against 320 ps)
+     - flat func +22.7
+     - flat 0
+     - flat +3.3 (FF)
+     - 0
+     - 0 router markers; routing and deck checks not run
+     - patch stage 6,170 s, 38.0 GB peak; flat insertion 552.0 ps, skew 89.2 ps at SS
+   * - E7b
+     - top, late change
+     - E7 with a BUFx4f at each slice's ``status_spare_clear`` pin (``baac785``: 34 cells added, 0 removed, 0 moved, 58 nets routed again, kept wires), repair stage with no move, final, GDS, sign-off run SIGNOFF PASS
+     - +21.3 (func, sign-off, SIGNOFF PASS); flat func +23.8
+     - 0 (sign-off); flat 0
+     - +8.2 (FF, sign-off); flat +3.3 (FF)
+     - 0
+     - 0 router markers; no routing or deck error in sign-off
+     - patch stage 5,255 s, 38.2 GB peak; IR 1.60%; flat insertion 552.0 ps, skew 89.2 ps at SS; scan shift of 37 chains passes
 
 Records: *Top synthesis and placement* (T1 to T4), *Slice synthesis and the elephant-table size* (S1, S2), *Slice
 placement and the input budgets* (S3, S4), *Slice clock tree and scan chains* (S5 to S7), *Slice routing* (S8 to S12),
-*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g), *Clean build C1* (C1, T14) and *Clean build C2* (S13a to S14, T15 to E6R, the trunk and swap-margin trials, T16).
+*Sign-off runs* (S8, S10, S12, T9 to T12b), *Top clock tree* (T3, T4, T6 to T9), *Top global route* (T3 to T5, T7, T9 to T12b) and *Top power grid* (T9 to T11), *Late change on the routed slice and top* (E1 to E3b), *Top closure after T12b* (T13 to T13g), *Clean build C1* (C1, T14) and *Clean build C2* (S13a to S14, T15 to E6R, the trunk and swap-margin trials, T16, E7, E7b).
 
 *Routing fixes* traces every congestion and pin-access fix of both levels, from S7 to T12, to its figures before and after.

@@ -16,19 +16,19 @@ dispatcher,timed_endpoints,44302
 dispatcher,wire_length_um,1.48974e+06
 dispatcher_eco,bench_cycles,6862
 dispatcher_eco,bench_port_mdesc_per_s,706.3
-dispatcher_eco,cell_area_um2,11033.4
+dispatcher_eco,cell_area_um2,11025.3
 dispatcher_eco,core_area_um2,189761
 dispatcher_eco,die_area_um2,191701
 dispatcher_eco,excepted_endpoints,5534
 dispatcher_eco,exceptions,12
-dispatcher_eco,hold_slack_ns,0.005274
+dispatcher_eco,hold_slack_ns,0.008173
 dispatcher_eco,max_delays_ns,11.111
 dispatcher_eco,period_ns,1.111
-dispatcher_eco,power_mw,511.506
-dispatcher_eco,setup_slack_ns,0.01306
+dispatcher_eco,power_mw,511.522
+dispatcher_eco,setup_slack_ns,0.021254
 dispatcher_eco,synth_cells,48321
 dispatcher_eco,timed_endpoints,44318
-dispatcher_eco,wire_length_um,1.49284e+06
+dispatcher_eco,wire_length_um,1.49162e+06
 dispatcher_slice,bench_cycles,6862
 dispatcher_slice,bench_port_mdesc_per_s,706.3
 dispatcher_slice,cell_area_um2,4949.5

@@ -21,19 +21,19 @@ on the north edge and the packet-buffer ports on the south edge; the clock
 trunk climbs the west edge on M7 and runs along the spine on M6. Power straps
 are left out.
 
-**The design is not signed off.** The second clean build, C2 (record *Clean
-build C2*), has built both levels and the late change from the current RTL
-(commit `83045ec`). The slice S14 and the late-change slice E5 give SIGNOFF
-PASS. The top T16, built on S14 with the current flow (`cd928ba`: clock trunk
-and slice branch routed on M6 and M7, trunk rule at the LEF's wide-wire
-spacing, 30 ps input margin in the second swap stage), gives SIGNOFF PASS and
-passes every own check: flat insertion 551.8 ps and skew 89.1 ps at SS, flat
-setup +23.7 ps at SS and hold +3.3 ps at FF, floorplan and SLVT rules, scan
-shift. The late change has not yet been applied to T16. Its last layout, E6R
-on the earlier top T15b (flow up to `6db537b`, one wire moved off the clock
-trunk by the repair stage), gives SIGNOFF PASS but misses the flat insertion
-as T15b does (633.1 ps at SS against 595 ps). `make signoff` has not yet run
-start to end on the current commit.
+**Both revisions pass sign-off on build C2, but the design is not yet signed
+off,** because `make signoff` has not run start to end on the current commit.
+Build C2 (record *Clean build C2*) made every layout from the current RTL
+(commit `83045ec`) with the phases' steps started one by one. The slice S14
+and the late-change slice E5 give SIGNOFF PASS. The top T16, built on S14 with
+the current flow (`cd928ba`: clock trunk and slice branch routed on M6 and M7,
+trunk rule at the LEF's wide-wire spacing, 30 ps input margin in the second
+swap stage), gives SIGNOFF PASS and passes every own check: flat insertion
+551.8 ps and skew 89.1 ps at SS, flat setup +23.7 ps at SS and hold +3.3 ps
+at FF, floorplan and SLVT rules, scan shift. The late-change top E7b, patched
+onto T16 with a buffer at each slice's spare clear pin (`baac785`), gives
+SIGNOFF PASS and passes its own checks (flat insertion 552.0 ps at SS, flat
+setup +23.8 ps, hold +3.3 ps, scan shift).
 
 Scripts of ECOs and metal changes that the current flow no longer needs stay
 in the tree, outside the build and CI. In `flow/scripts/`,
@@ -67,12 +67,12 @@ whose records are in `runs/`. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 | SLVT share | at most 35% of cells | slice 20.7% of 33,581 cells routed; top 15.5% of 65,124 cells routed | S14, `6429722`; T16, `cd928ba` |
 | Slice size | about 24,000 cells (plan) | 31,429 cells at synthesis, 8 table entries (31,715 at freeze) | S14, `6429722` |
 | Top size | about 17,000 cells (plan) | 48,225 own cells at synthesis; the return port registers added 2,506 (45,688 in T3) | T15, `6429722` |
-| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 551.8 and 89.1 ps, TT 443.0 and 66.4 ps, FF 384.4 and 58.0 ps (T15b: 632.9 ps at SS, missed) | T16, `cd928ba` |
+| Insertion delay, skew | at most 595 ps, 100 ps, flat | SS 551.8 and 89.1 ps, TT 443.0 and 66.4 ps, FF 384.4 and 58.0 ps | T16, `cd928ba` |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.72% (5.0 mV) of its 1%; top 1.60% (11.2 mV) at 511.2 mW from a 43.2 um bump array | S14, `6429722`; T16, `cd928ba` |
 | DRC | no class of error beyond a stock block's | slice clean beyond the deck's stock markers, 0 router markers; top clean beyond the deck's stock markers, 0 router markers, 392 of 1,960 windows, the command's sample | S14, `6429722`; T16, `cd928ba` |
 | Top global route | no overflow before detailed routing | 0 in both full routes | T16, `cd928ba` |
 | Late change, slice | at most 300 cells added or moved, equivalent to the patched RTL, same targets | 174 added, 0 moved, SIGNOFF PASS (setup +25.0 ps at SS, hold +10.2 ps at FF, IR 0.72%); supply grid equal to the base's (32,432 shapes); sketch loop +116.9 ps at SS (base +271.9 ps against the 100 ps allowance) | E5, `2477507` |
-| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | 26 added, 0 moved; SIGNOFF PASS after the repair stage moved one via stack of `clknet_0_clock_registers_spine0110_1` a track off the clock trunk (E6 failed the routing check on it): setup +13.1 ps at SS, hold +5.3 ps at FF, IR 1.60%, frozen placement, layers V7 to M9 and clock tree; flat setup +0.7 ps and hold +0.8 ps; flat insertion 633.1 ps at SS, missed as in the base | E6R, `6db537b` |
+| Late change, top | equivalent to the patched RTL, frozen pins, placement, clock tree and supply grid, same targets | 34 added, 0 moved; SIGNOFF PASS: setup +21.3 ps at SS, hold +8.2 ps at FF, IR 1.60%, frozen pins, placement, layers V7 to M9 and clock tree; flat setup +23.8 ps at SS and hold +3.3 ps at FF; flat insertion 552.0 ps and skew 89.2 ps at SS; scan shift of all 37 chains | E7b, `baac785` |
 
 ## Using the repository
 
@@ -134,22 +134,15 @@ where the dispatch queue's assertion must fire.
 
 ## Open items
 
-- The late change has not yet been applied to T16 (patch, repair, final
-  stages and sign-off of the revision, and its own checks). The
-  late-change revision's last layout, E6R on T15b, misses the flat insertion
-  (633.1 ps at SS) as T15b does.
-- T16's clock slew at sign-off is 59.7 ps against the 60 ps limit, and its
-  flat skew 89.1 ps against 100 ps is the slices' own spread behind their
-  pins (172.9 to 260.7 ps); the reorder gens' gated branches are the
-  slices' latest registers.
-- The clock trunk's rule keeps the LEF's 72 nm beside its wide wires from
-  `cc4c0c3` on; at 48 nm, E6's patch route laid a wire where sign-off's
-  routing check, but not the router's own, found a spacing violation, which
-  E6R's repair stage moved. T16's route passes the routing check; a patch
-  route on T16 has not been checked yet.
-- The router's own check on E6's database finds a minimum-width and an
-  end-of-line marker on one M3 pin shape of net `_15730_` that sign-off's
-  routing check, which reads the wiring back through DEF, does not report.
+- The clock slew at sign-off is 59.7 ps against the 60 ps limit in T16 and
+  E7b. The flat skew (89.1 ps against 100 ps) is the slices' own spread
+  behind their pins (172.9 to 260.7 ps), and the reorder gens' gated
+  branches are the slices' latest registers.
+- Sign-off's routing check holds the clock trunk to the LEF's 72 nm beside
+  its wide wires, where the router keeps the trunk's own rule. With that rule
+  at 48 nm, E6's patch route on T15b broke the LEF's spacing once, and the
+  repair stage moved the wire. From `cc4c0c3` the rule asks 72 nm, and T16
+  and E7b pass the check with no move.
 - The C2 build ran in steps started by hand from the phases' commands, after
   flow fixes landed part way: `make signoff` from a clean checkout has not
   yet run start to end on the current commit. The top's detailed route peaked
