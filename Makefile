@@ -180,13 +180,13 @@ handoff_views = \
 	cp $(2)/dispatcher/6_final.v $(1)/dispatcher.v && \
 	for level in dispatcher_slice dispatcher; do \
 		for corner in $(CORNERS_KIT); do \
-			cp build/signoff/$$level$(3)/parasitics/$$corner.spef $(1)/$$level.$$corner.spef || exit 1; \
+			cp build/signoff/$${level}$(3)/parasitics/$$corner.spef $(1)/$$level.$$corner.spef || exit 1; \
 		done; \
 		for mode in func shift; do \
-			cp build/signoff/$$level$(3)/timing/$$mode/SS/effective.sdc $(1)/$$level.$$mode.sdc || exit 1; \
+			cp build/signoff/$${level}$(3)/timing/$$mode/SS/effective.sdc $(1)/$$level.$$mode.sdc || exit 1; \
 			for corner in $(CORNERS_KIT); do \
 				for check in setup hold; do \
-					cp build/signoff/$$level$(3)/timing/$$mode/$$corner/$$check.rpt \
+					cp build/signoff/$${level}$(3)/timing/$$mode/$$corner/$$check.rpt \
 						$(1)/timing/$$level.$$mode.$$corner.$$check.rpt || exit 1; \
 				done; \
 			done; \
